@@ -1,0 +1,255 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : architecture, pipeline, clocking and budgets
+.. ----------------------------------------------------------------------------
+
+=====================================
+Tungsten-MSB Design Specification
+=====================================
+
+1 Design
+========
+
+Tungsten-MSB is the mesh-shader output staging buffer of one geometry
+cluster. Four shader write ports deliver 128-bit attribute words, the words
+are stored in 64 KB of single-port SRAM spread over four identical slices,
+and whole meshlets are released in tag order to primitive assembly at 512
+bits per cycle. The block runs at 1.05 GHz (952 ps) on ASAP7 and is built in
+two levels, the top ``tungsten_msb`` and the hardened partition
+``msb_slice``, which is placed four times (``u_slice0`` to ``u_slice3``,
+west to east).
+
+The memory release for this design withdraws the 256x128 single-port shape.
+Each logical bank of 256 x 128 bits is therefore built from two
+``fakeram_256x64`` macros side by side, so each slice holds eight macros and
+the top holds two ``fakeram7_128x64``, 34 macros in all. The ports,
+formats, registers and ordering rules are given in the Interface
+Specification. This document gives the architecture behind them.
+
+The main figures are listed below.
+
+========================================  ===================================
+Item                                      Value
+========================================  ===================================
+Clock ``clk``                             952 ps (1.05 GHz)
+Clock ``pclk``                            10 ns, asynchronous to ``clk``
+Write ports                               4 x 128 bits per cycle
+Release port                              512 bits per cycle
+Capacity                                  4,096 words of 128 bits
+Slots                                     4 to 16, 64 to 4,096 words each
+Tags                                      128, consecutive modulo 128
+Release latency                           5 cycles (limit 7)
+Reference meshlet rate                    at most 210 cycles per meshlet
+========================================  ===================================
+
+2 Units and Pipeline
+====================
+
+The units are listed below in data-flow order. Each unit is one module or a
+few, one module per file.
+
+============================  =====  =========================================
+Unit                          Level  Function
+============================  =====  =========================================
+Ingress port (x4)             top    Port register, skid FIFO, registered
+                                     ready
+Slot allocator                top    Free list, tag-to-slot map, one valid
+                                     flop per tag, descriptor capture
+Address generator (x4)        top    Checks, word offset and slot base, hash
+Crossbar                      top    One broadcast bus per port with a valid
+                                     per slice, two credits per bus and slice
+Slice input                   slice  Holding buffer of 2 entries per bus,
+                                     credit return
+Bank arbiter                  slice  Round-robin grant per bank, one cycle
+Bank queue (x4)               slice  ``WRITE_QUEUE_DEPTH`` entries of data,
+                                     row and slot
+Bank (x4)                     slice  Two ``msb_sram_256x64`` (bits 63:0 and
+                                     127:64)
+Read port                     slice  Read request register, read priority,
+                                     read data register
+Completion scoreboard         top    Write counter per slot, counted from
+                                     the slice acknowledges
+Release engine                top    Walks tags in order, issues one beat
+                                     per cycle
+Return and output stage       top    Word reordering, 7-entry output FIFO,
+                                     PA registers
+APB block                     top    Registers on ``pclk``, crossings,
+                                     counter snapshots
+============================  =====  =========================================
+
+2.1 Write path
+--------------
+
+A word accepted at port N enters the port register and then a skid FIFO.
+The ready output comes from a register, so the FIFO is sized to take every
+word already presented when ready falls. At the FIFO head the address
+generator splits descriptors from attribute words. A descriptor goes to the
+slot allocator, which needs no credit and captures at most one descriptor
+per cycle in round-robin order. An attribute word is checked against the
+window and its descriptor (Interface Specification, section 3.5), and its
+offset, slot base and hash are computed in a second stage. The word then
+waits in the crossbar register until the port holds a credit for the
+target slice.
+
+Every tag has a valid flop, set when its descriptor is captured and
+cleared when its last beat is issued. A word whose tag lies in the window
+but is not valid waits at its address generator. This closes the
+interleaving in which a word overtakes its own descriptor on another port
+and is addressed through the map entry of the tag 128 earlier.
+
+In the slice, each bus has a holding buffer of two entries. For each bank
+the arbiter grants one of the buffer heads that target it, in round-robin
+order and in one cycle, when the bank queue has room. A bank writes its
+queue head into its SRAM in every cycle in which it is not being read, and
+acknowledges the write with the word's slot one cycle later. A word is
+counted only when its acknowledge arrives, so a meshlet is complete only
+when every word is in the SRAM, and no release read can overtake a queued
+write.
+
+2.2 Release path
+----------------
+
+The release engine keeps the release tag R, reads the release-order table
+entry (slot and total) and the header of tag R, and waits until the slot's
+write counter equals its total. It then issues ceil(TOTAL/4) beats, or one
+header-only beat for a total of 0, at most one per cycle and only while the
+output FIFO has room for the beat and for every beat in flight. The room
+count is registered, so the FIFO holds one entry more than the beats in
+flight (DR7). After the last beat the valid flop of R clears and R
+advances. The slot returns to the free list three cycles later, once the
+last reads have passed the SRAM.
+
+The release request of a beat is the cycle in which the issue register
+holds it. The cycle plan below gives a latency of 5 cycles to ``pa_valid``.
+It cannot be pipelined away, so at most one spare cycle may be spent on
+wire, and only if placed timing shows the need.
+
+=====  ================================  ====================================
+Cycle  Register                          Location
+=====  ================================  ====================================
+0      Release issue register            Top, east end of the band
+1      Slice read request register       Slice, north edge
+2      SRAM address captured             Slice, bank macros
+3      Slice read data register          Slice, north edge
+4      Top return register, reordered    Top, east end of the band
+5      PA output register                Top, east column
+=====  ================================  ====================================
+
+3 Memories
+==========
+
+Each slice stores 1,024 words of 128 bits. The memories are listed below.
+
+======================  ==================  =====  ================  =========================
+Memory                  Shape               Count  Size (um)         Contents
+======================  ==================  =====  ================  =========================
+Bank half               ``fakeram_256x64``  32     16.72 x 42.00     Attribute words
+Descriptor memory       ``fakeram7_128x64`` 1      16.72 x 21.60     Header per tag
+Release-order table     ``fakeram7_128x64`` 1      16.72 x 21.60     Slot and total per tag
+======================  ==================  =====  ================  =========================
+
+The macros have only a typical timing view, so every timing figure that
+depends on them is an estimate and carries a 10% derate. Their output is
+valid 218 ps after the clock (240 ps derated), and setup and hold at their
+inputs are 50 ps. The ``fakeram7_128x64`` shape ships without a simulation
+model, and the ``fakeram_256x64`` model ORs each write into the old
+contents, so the project keeps its own model of both. SRAM contents are
+never reset. Every valid bit and pointer that decides what is read lives in
+flops reset by ``rst_n``, so nothing is read from a macro before it has
+been written (DR2).
+
+The withdrawn 256x128 shape is removed from a run-time copy of the
+platform at every build, and every flow step uses that copy. A check shows
+the shape absent from every netlist and DEF.
+
+4 Address Hash
+==============
+
+A word's address is ``A = k*S + offset`` for slot k of size S. Its group is
+``A[11:2]`` and its lane ``A[1:0]``. Bank and row depend on the group alone,
+and the slice is the lane XOR a function of the group, so the four words of
+one beat lie in four slices, in the same bank and row. The functions are
+given below.
+
+===========  ===========================================================
+Field        Function
+===========  ===========================================================
+Slice        ``A[1:0] ^ A[4:3]``
+Bank         ``G[1:0] ^ G[3:2] ^ G[5:4] ^ G[7:6] ^ G[9:8]`` with G = A[11:2]
+Row          ``G[9:2]``
+===========  ===========================================================
+
+Bank and row together are a one-to-one map of the group, since the row
+gives G[9:2] and the bank then gives G[1:0]. Under the reference workload
+the four ports write vertices 4k to 4k+3 at once. Their addresses differ by
+8, so ``A[4:3]`` differs and the four words go to four different slices.
+The choice was made with the reference model (section 8).
+
+5 Ordering and Flow Control
+===========================
+
+The ingress contract is given in the Interface Specification, section 3.4.
+Under it no word waits for a slot, and the release cannot deadlock. A
+descriptor waits only for the allocator, and a word waits only for its
+descriptor or for credits, which return as the bank queues drain without
+any new write.
+
+Flow control is registered at every boundary. The top sends a word on a
+slice bus only with a credit for that bus, and the slice returns the credit
+from a register when the holding buffer entry is freed. Each bank
+acknowledges its SRAM writes with the slot number, up to 16 acknowledges
+per cycle across the slices. The scoreboard registers them and adds them
+to the slot counters in the next cycle.
+
+6 Clocks, Resets, Test and Power
+================================
+
+``clk`` and ``pclk`` are asynchronous. The configuration registers live in
+the ``pclk`` domain. ENABLE reaches the ``clk`` domain through a
+two-flop synchronizer. The slot size is copied into the ``clk`` domain only
+while the buffer is disabled and empty, when the register cannot change
+without a ``pslverr``, so the copy is a qualified crossing. STATUS and the
+counters live in the ``clk`` domain and are read through a toggle request
+and acknowledge, each through a two-flop synchronizer, with the value held
+in a register that ``pclk`` samples only after the acknowledge. EMPTY and
+the ``clk`` reset state cross into ``pclk`` through two-flop synchronizers.
+The slices use ``clk`` alone.
+
+Each reset is synchronized by its own two-flop synchronizer, which asserts
+with the pin and releases on the clock. The logic uses the synchronized
+reset synchronously, because ASAP7 has no scan flop with an asynchronous
+reset. The four synchronizer flops are the only flops left out of scan.
+Every clock gate enable includes its domain's reset, so that the
+synchronous reset always sees clock edges, and the ingress gates open on
+``wrN_valid``. ``wrN_ready``, ``pa_valid`` and ``apb_pready`` are gated by
+the synchronized reset, so no handshake completes while a reset pin is low
+(DR5). The cycle in which each port accepts its first transfer after each
+reset is given in the Interface Specification, section 6.
+
+Full scan uses ``SDFH`` flops, swapped in after the floorplan and stitched
+by location after the first global placement. Each slice has 6 chains and
+the top has 10 chains on ``clk`` and 1 on ``pclk``. No chain holds more
+than 1,000 flops, and none ends on a synchronizer's first stage. Clock
+gates are ``msb_clock_gate`` around the ASAP7 ``ICG`` cell, with the test
+enable on ``scan_en``. The SRAM enables are forced off while ``scan_en`` is
+high.
+
+Idle power, with clocks running and no traffic, must stay under 15% of the
+full-load standard-cell power. Every unit has a gate opened by its own
+registered activity one cycle ahead, and data registers are gated by their
+load enables.
+
+7 Floorplan and Budgets
+=======================
+
+The floorplan, the band's track count, the slice outline and the port
+budgets are derived in the Floorplan and Budgets document.
+
+8 Verification
+==============
+
+A cycle-level Python reference model predicts the meshlet rate for every
+queue depth and checks data and order, and two Murphi models check the
+ordering rules. Both are described in the Reference and Ordering Models
+document. The self-checking top-level testbench is written from the
+Interface Specification by an engineer other than the RTL's author. Its
+runs are listed in the Test Plan.

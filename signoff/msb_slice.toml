@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# msb_slice.toml : sign-off configuration of the slice partition
+# -----------------------------------------------------------------------------
+include = "signoff/msb_slice.limits.toml"
+design  = "designs/msb_slice.json"
+
+[files]
+synth = "build/flow/msb_slice/synth/msb_slice.v"
+def   = "build/flow/msb_slice/final.def"
+gds   = "build/flow/msb_slice/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/msb_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msb_slice.shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# =============================================================================
+# Power
+# =============================================================================
+[power]
+workload = "test=workload"
