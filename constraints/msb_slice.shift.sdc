@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# msb_slice.shift.sdc : slice constraints, scan shift mode
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF, as in the ASAP7 libraries.
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clock
+# =============================================================================
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# =============================================================================
+# Derates
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The bank macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Mode
+# =============================================================================
+# Shift holds scan_en high, so every flop loads its scan input, every clock
+# gate is open and the macros are disabled.
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# =============================================================================
+# Write buses (clk)
+# =============================================================================
+# Every port gets 4 ns in shift.
+set write_inputs [get_ports {wr*_valid wr*_bank* wr*_row* wr*_slot* wr*_data*}]
+set_input_delay  {*}$outside -max 4000 $write_inputs
+set_input_delay  {*}$outside -min 0    $write_inputs
+set_output_delay {*}$outside -max 4000 [get_ports wr*_credit]
+set_output_delay {*}$outside -min 0    [get_ports wr*_credit]
+
+# =============================================================================
+# Read port and acknowledges (clk)
+# =============================================================================
+set_input_delay  {*}$outside -max 4000 [get_ports {rd_valid rd_bank* rd_row*}]
+set_input_delay  {*}$outside -min 0    [get_ports {rd_valid rd_bank* rd_row*}]
+set_output_delay {*}$outside -max 4000 [get_ports {rd_data_valid rd_data[*] ack_valid* ack_slot*}]
+set_output_delay {*}$outside -min 0    [get_ports {rd_data_valid rd_data[*] ack_valid* ack_slot*}]
+
+# =============================================================================
+# Reset and scan (clk)
+# =============================================================================
+set_input_delay  {*}$outside -max 4000 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0    [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0    [get_ports scan_out*]

@@ -1,0 +1,206 @@
+# -----------------------------------------------------------------------------
+# flow.mk : platform copy, synthesis and slice layout targets
+# -----------------------------------------------------------------------------
+# Included by the top Makefile and run from the repository root.
+
+include tools/tools.mk
+
+BUILD          ?= build
+PLATFORM_DIR   := $(BUILD)/platform/asap7
+PLATFORM_STAMP := $(BUILD)/platform/asap7.stamp
+FLOW_DIR       := $(BUILD)/flow
+TOP_DIR        := $(FLOW_DIR)/tungsten_msb
+
+# A queue depth given here holds for one run, which builds in a folder of
+# its own. Left empty, the package value holds.
+WRITE_QUEUE_DEPTH ?=
+DEPTHS         ?= 2 3 4 5 6
+SLICE_DIR      := $(FLOW_DIR)/msb_slice$(if $(WRITE_QUEUE_DEPTH),_depth$(WRITE_QUEUE_DEPTH))
+
+# =============================================================================
+# Platform copy without the withdrawn shape
+# =============================================================================
+# The script runs on every build and moves the stamp only when the copy
+# changed, so later steps rerun only then.
+.PHONY: platform
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/platform/build_platform.py --dest $(PLATFORM_DIR) --stamp $@
+
+FORCE:
+
+# =============================================================================
+# Sources
+# =============================================================================
+PACKAGE        := rtl/common/msb_pkg.sv
+COMMON_RTL     := $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL      := $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL        := $(sort $(wildcard rtl/top/*.sv))
+
+SLICE_SYNTH    := $(SLICE_DIR)/synth
+TOP_SYNTH      := $(TOP_DIR)/synth
+
+# A depth override builds from a copy of the package with that one value
+ifneq ($(WRITE_QUEUE_DEPTH),)
+SLICE_PACKAGE  := $(SLICE_SYNTH)/msb_pkg.sv
+$(SLICE_PACKAGE): $(PACKAGE)
+	@mkdir -p $(dir $@)
+	sed -E 's/(WRITE_QUEUE_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(WRITE_QUEUE_DEPTH)/' $< > $@
+	grep -Eq 'WRITE_QUEUE_DEPTH[[:space:]]*=[[:space:]]*$(WRITE_QUEUE_DEPTH);' $@
+else
+SLICE_PACKAGE  := $(PACKAGE)
+endif
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+.PHONY: synth-slice synth-top slice-depths
+
+synth-slice: $(SLICE_SYNTH)/msb_slice.v
+synth-top: $(TOP_SYNTH)/tungsten_msb.v
+
+$(SLICE_SYNTH)/msb_slice.v: $(PLATFORM_STAMP) $(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL) \
+                            constraints/msb_slice.func.sdc tools/synth.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=msb_slice SYNTH_OUT=$(dir $@) SYNTH_PLATFORM=$(PLATFORM_DIR) \
+	SYNTH_SOURCES="$(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL)" \
+	SYNTH_SDC=constraints/msb_slice.func.sdc SYNTH_MACROS=fakeram_256x64 \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	python3 scripts/checks/cell_mix.py $@ --top msb_slice --report $(dir $@)mix.rpt
+
+$(TOP_SYNTH)/tungsten_msb.v: $(PLATFORM_STAMP) $(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) \
+                             constraints/tungsten_msb.func.sdc tools/synth.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=tungsten_msb SYNTH_OUT=$(dir $@) SYNTH_PLATFORM=$(PLATFORM_DIR) \
+	SYNTH_SOURCES="$(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)" SYNTH_BLACKBOX=msb_slice \
+	SYNTH_SDC=constraints/tungsten_msb.func.sdc SYNTH_MACROS=fakeram7_128x64 \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	python3 scripts/checks/cell_mix.py $@ --top tungsten_msb --blocks msb_slice --report $(dir $@)mix.rpt
+
+# Queue depths of the sizing study, one synthesis each
+slice-depths:
+	for depth in $(DEPTHS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-slice WRITE_QUEUE_DEPTH=$$depth || exit 1; \
+	done
+	python3 scripts/checks/cell_mix.py --table $(foreach depth,$(DEPTHS),$(FLOW_DIR)/msb_slice_depth$(depth)/synth/mix.rpt)
+
+# =============================================================================
+# Slice layout
+# =============================================================================
+# Each stage reads the database of the one before and writes its own. The
+# checks after the floorplan, the stitch and detailed placement stop the
+# flow on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an open supply.
+SLICE_SDC      ?= constraints/msb_slice.func.sdc
+SLICE_NETLIST  ?= $(SLICE_SYNTH)/msb_slice.v
+SLICE_SCRIPTS  := flow/msb_slice
+SLICE_COMMON   := $(SLICE_SCRIPTS)/settings.tcl $(SLICE_SCRIPTS)/load.tcl
+SLICE_ENV       = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(SLICE_DIR) FLOW_SDC=$(SLICE_SDC)
+SLICE_STAGE     = $(SLICE_ENV) FLOW_INPUT=$(1) $(PNR_RUN) -log $(SLICE_DIR)/$(2).log $(SLICE_SCRIPTS)/$(3).tcl
+
+.PHONY: slice-floorplan slice-place
+
+slice-floorplan: $(SLICE_DIR)/1_floorplan.checked
+slice-place: $(SLICE_DIR)/5_detail_place.checked
+
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_COMMON) $(SLICE_SCRIPTS)/floorplan.tcl
+	@mkdir -p $(SLICE_DIR)
+	$(SLICE_ENV) FLOW_NETLIST=$(SLICE_NETLIST) $(PNR_RUN) -log $(SLICE_DIR)/1_floorplan.log $(SLICE_SCRIPTS)/floorplan.tcl
+
+$(SLICE_DIR)/2_scan_swap.odb: $(SLICE_DIR)/1_floorplan.checked $(SLICE_SCRIPTS)/scan_swap.tcl
+	$(call SLICE_STAGE,1_floorplan,2_scan_swap,scan_swap)
+
+$(SLICE_DIR)/3_global_place.odb: $(SLICE_DIR)/2_scan_swap.odb $(SLICE_SCRIPTS)/global_place.tcl $(SLICE_SCRIPTS)/report.tcl
+	$(call SLICE_STAGE,2_scan_swap,3_global_place,global_place)
+
+$(SLICE_DIR)/4_scan_stitch.odb: $(SLICE_DIR)/3_global_place.odb $(SLICE_SCRIPTS)/scan_stitch.tcl
+	$(call SLICE_STAGE,3_global_place,4_scan_stitch,scan_stitch)
+
+$(SLICE_DIR)/5_detail_place.odb: $(SLICE_DIR)/4_scan_stitch.checked $(SLICE_SCRIPTS)/detail_place.tcl $(SLICE_SCRIPTS)/report.tcl
+	$(call SLICE_STAGE,4_scan_stitch,5_detail_place,detail_place)
+
+# Cells stand on their rows only after the floorplan and detailed placement,
+# so the grid is traced there alone.
+$(SLICE_DIR)/%.checked: $(SLICE_DIR)/%.odb $(SLICE_SCRIPTS)/check.tcl
+	$(SLICE_ENV) FLOW_INPUT=$* FLOW_GRID=$(if $(filter 4_scan_stitch,$*),0,1) \
+	  $(PNR_RUN) -log $(SLICE_DIR)/$*.check.log $(SLICE_SCRIPTS)/check.tcl
+	touch $@
+
+# =============================================================================
+# Equivalence of the stitched netlist
+# =============================================================================
+SLICE_LIBS      = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                    SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+                    OA_$(vt)_SS_nldm_211120.lib.gz)) \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The proof covers functional mode, so scan_en is held at 0 and the scan
+# outputs are left out of both sides.
+slice_equiv = $(EQUIV_RUN) --top msb_slice --netlist $(1) --work $(2) \
+  --sources $(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL) --libs $(SLICE_LIBS) \
+  --hints $(SLICE_SYNTH)/hints --clock clk --constant scan_en=0 --remove-port scan_out \
+  --threads $(THREADS)
+
+.PHONY: slice-equiv
+slice-equiv: $(SLICE_DIR)/4_scan_stitch.odb
+	$(call slice_equiv,$(SLICE_DIR)/4_scan_stitch.v,$(SLICE_DIR)/equiv)
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+# Each case must make its check fail, and the target fails if one passes
+CASES_DIR      := $(SLICE_DIR)/cases
+FLOW_CASES     := tests/cases/flow
+PLAN_CASES     := tests/cases/floorplan
+SLICE_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+expect_failure = if $(1) > $(CASES_DIR)/$(2).out 2>&1; then \
+  echo "case $(2): the check passed a bad input"; exit 1; else echo "case $(2): failed as it must"; fi
+
+.PHONY: check-cases
+check-cases: $(SLICE_DIR)/5_detail_place.odb
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,python3 scripts/checks/shape_absent.py tests/cases/shape_netlist/msb_slice.v,shape_netlist)
+	@$(call expect_failure,python3 scripts/checks/cell_mix.py tests/cases/synth/unswappable_flop.v --top msb_slice,unswappable_flop)
+	@for sdc in unconstrained unmatched; do \
+	  $(call expect_failure,$(SLICE_ENV) FLOW_SDC=$(FLOW_CASES)/$$sdc.sdc FLOW_INPUT=4_scan_stitch $(PNR_RUN) $(SLICE_SCRIPTS)/check.tcl,$$sdc); \
+	done
+	@for edit in overlapping_macros open_supply; do \
+	  $(call expect_failure,$(SLICE_ENV) FLOW_EDIT=$(FLOW_CASES)/$$edit.tcl FLOW_INPUT=4_scan_stitch $(PNR_RUN) $(SLICE_SCRIPTS)/check.tcl,$$edit); \
+	done
+	@for edit in flipped_macro east_pin broken_chain cell_in_keep_out; do \
+	  $(SLICE_ENV) FLOW_INPUT=5_detail_place FLOW_EDIT=$(PLAN_CASES)/$$edit.tcl FLOW_EDIT_OUT=$(CASES_DIR)/$$edit \
+	    $(PNR_RUN) -log $(CASES_DIR)/$$edit.log $(SLICE_SCRIPTS)/edit.tcl > /dev/null || exit 1; \
+	  $(call expect_failure,python3 scripts/checks/floorplan_scan.py $(CASES_DIR)/$$edit.def --lef $(SLICE_LEFS),$$edit); \
+	done
+	@$(call expect_failure,python3 scripts/checks/floorplan_scan.py $(SLICE_DIR)/5_detail_place.def --settings $(PLAN_CASES)/settings_m7.tcl --lef $(SLICE_LEFS),settings_m7)
+	@$(SLICE_ENV) FLOW_INPUT=4_scan_stitch FLOW_EDIT=tests/cases/equiv/crossed_data.tcl FLOW_EDIT_OUT=$(CASES_DIR)/crossed_data \
+	  $(PNR_RUN) -log $(CASES_DIR)/crossed_data.log $(SLICE_SCRIPTS)/edit.tcl > /dev/null
+	@$(call expect_failure,$(call slice_equiv,$(CASES_DIR)/crossed_data.v,$(CASES_DIR)/equiv),crossed_data)
+
+# =============================================================================
+# Project checks and pictures
+# =============================================================================
+.PHONY: check-shape check-slice-plan slice-ci slice-picture
+
+check-shape: $(PLATFORM_STAMP)
+	python3 scripts/checks/shape_absent.py $(BUILD) --platform $(PLATFORM_DIR)
+
+check-slice-plan: $(SLICE_DIR)/5_detail_place.checked
+	python3 scripts/checks/floorplan_scan.py $(SLICE_DIR)/5_detail_place.def --lef $(SLICE_LEFS)
+
+# Slice checks of every landing
+slice-ci: slice-place slice-equiv check-slice-plan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-shape
+
+slice-picture: $(SLICE_DIR)/5_detail_place.checked
+	FLOW_PLATFORM=$(PLATFORM_DIR) PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$(SLICE_DIR)/5_detail_place.def \
+	PICTURE_PNG=$(abspath runs/msb_slice_placed.png) PICTURE_RESOLUTION=0.12 \
+	$(PICTURE_RUN) flow/picture.tcl

@@ -1,0 +1,21 @@
+run,level,rtl,depth,stage,wns_ps,tns_ps,setup_slack_ps,hold_slack_ps,overflow,drc,cell_area_um2,instances,utilization,record
+S1,msb_slice,first slice RTL,4,synthesis,0,0,11 (estimate),-,-,-,1692.4,8385,-,slice_first_synthesis.rst
+S2,msb_slice,current slice RTL,2,synthesis,0,0,-,-,-,-,1259.6,7058,-,slice_first_synthesis.rst
+S3,msb_slice,current slice RTL,3,synthesis,0,0,-,-,-,-,1484.1,8281,-,slice_first_synthesis.rst
+S4,msb_slice,current slice RTL,4,synthesis,0,0,-,-,-,-,1745.2,9512,-,slice_first_synthesis.rst
+S5,msb_slice,current slice RTL,5,synthesis,0,0,-,-,-,-,1944.3,10165,-,slice_first_synthesis.rst
+S6,msb_slice,current slice RTL,6,synthesis,0,0,-,-,-,-,2166.2,10875,-,slice_first_synthesis.rst
+P1,msb_slice,first slice RTL,4,stitch check,-,-,-,-,-,-,-,-,-,slice_scan_stitch.rst
+P2,msb_slice,first slice RTL,4,global placement,0,0,125.1,-6.4,0.099 (density),-,2008.3,8749,0.537,slice_first_placement.rst
+P3,msb_slice,first slice RTL,4,detailed placement,0,0,80.5,-6.2,-,-,2019.2,8940,0.538,slice_first_placement.rst
+P4,msb_slice,current slice RTL,4,global placement,0,0,170.1,-6.5,0.098 (density),-,2042.4,9730,0.535,slice_first_placement.rst
+P5,msb_slice,current slice RTL,4,detailed placement,0,0,75.2,-6.6,0 (trial global route),-,2070.3,10002,0.537,slice_first_placement.rst
+P6,msb_slice,current slice RTL,6,global placement,0,0,167.6,-9.0,0.098 (density),-,2560.2,11259,0.536,slice_first_placement.rst
+P7,msb_slice,current slice RTL,6,detailed placement,0,0,92.1,-8.9,-,-,2588.4,11532,0.538,slice_first_placement.rst
+T1,tungsten_msb,first top RTL,4,synthesis,0,0,13 (estimate),-,-,-,5499.7,30337,-,top_first_synthesis.rst
+E1,msb_slice,current slice RTL,4,early sign-off (FAIL sdc),-,-,-,-,-,-,-,-,-,constraints_early.rst
+E2,msb_slice,current slice RTL,4,early sign-off (PARTIAL),-,-,-,-,-,-,-,-,-,constraints_early.rst
+E3,tungsten_msb,first top RTL,4,early sign-off (FAIL exceptions),-,-,-,-,-,-,-,-,-,constraints_early.rst
+E4,tungsten_msb,first top RTL,4,early sign-off (PARTIAL),-,-,-,-,-,-,-,-,-,constraints_early.rst
+P8,msb_slice,current slice RTL,4,global placement,0,0,204.8,-6.9,0.099 (density),-,2042.9,9726,0.535,slice_first_placement.rst
+P9,msb_slice,current slice RTL,4,detailed placement,0,0,80.3,-7.1,-,-,2070.8,9998,0.537,slice_first_placement.rst
