@@ -19,3 +19,5 @@ E3,tungsten_msb,first top RTL,4,early sign-off (FAIL exceptions),-,-,-,-,-,-,-,-
 E4,tungsten_msb,first top RTL,4,early sign-off (PARTIAL),-,-,-,-,-,-,-,-,-,constraints_early.rst
 P8,msb_slice,current slice RTL,4,global placement,0,0,204.8,-6.9,0.099 (density),-,2042.9,9726,0.535,slice_first_placement.rst
 P9,msb_slice,current slice RTL,4,detailed placement,0,0,80.3,-7.1,-,-,2070.8,9998,0.537,slice_first_placement.rst
+P4,msb_slice,depth 6 RTL,6,global placement,0,0,173.2,-6.7,-,-,2561.3,11255,0.536,slice_depth6_placement.rst
+P5,msb_slice,depth 6 RTL,6,detailed placement,0,0,68.7,-6.8,-,-,2589.5,11527,0.538,slice_depth6_placement.rst

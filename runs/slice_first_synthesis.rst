@@ -43,8 +43,9 @@ instances. No depth comes near 22,000 instances. The reference model, run
 as ``model/msb_model.py --depth N --hash package``, printed a
 ``meshlet_cycles`` of 193.0 at depths 2, 4 and 6, with and without
 ``--room-with-pop``, so by the model every depth meets 210 cycles. The
-depth nearest 22,000 among those is then 6. The choice is left to the
-integration, and the committed RTL was not changed.
+depth nearest 22,000 among those is then 6, and the package was set to
+6 after this study. The planned size of about 22,000 instances per slice is
+corrected in the specification to the measured 10,875 at depth 6.
 
 3 Not Checked
 =============

@@ -41,3 +41,24 @@ reason = "scan chains are stitched by location after global placement"
 # =============================================================================
 [power]
 workload = "test=workload"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# Half the period on each side of the slice boundary, derived from the top's
+# register-to-register paths in the Floorplan and Budgets document.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5

@@ -4,7 +4,7 @@
 package msb_pkg;
 
   // Sizing
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 6;
   localparam int SLICES            = 4;
   localparam int BANKS             = 4;
   localparam int ROWS              = 256;

@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, check and sign off Tungsten-MSB
+# -----------------------------------------------------------------------------
+# Run from the repository root. build/ holds everything that is made.
+
+include flow/flow.mk
+-include flow/top.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.DEFAULT_GOAL  := ci
+
+# =============================================================================
+# Models
+# =============================================================================
+# The Murphi models run outside CI, since they need the rumur package.
+.PHONY: model model-study
+model:
+	bash model/run_models.sh
+	$(MAKE) --no-print-directory model-study
+
+model-study:
+	python3 model/msb_model.py --study
+
+# =============================================================================
+# Function
+# =============================================================================
+.PHONY: bench bench-slice bench-top mutants latency
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_bench
+
+mutants:
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_mutants
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_mutants
+
+latency:
+	bash tb/latency/run.sh
+
+# =============================================================================
+# Early constraint checks
+# =============================================================================
+.PHONY: early early-slice early-top
+early: early-slice early-top
+
+early-slice: $(SLICE_DIR)/5_detail_place.checked
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_DIR)/5_detail_place.def --out $(SIGNOFF_OUT)/slice_early
+
+early-top: $(TOP_SYNTH)/tungsten_msb.v
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/tungsten_msb.v --out $(SIGNOFF_OUT)/top_early
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+.PHONY: ci
+ci: mutants slice-ci check-cases early
