@@ -75,14 +75,14 @@ layout, so in the RTL ``scan_out`` is driven low and ``scan_in`` is unused.
 Each transfer on a write port carries one word, identified by its kind, tag,
 index and attribute slot as follows.
 
-====  ===============  ===================  ======================
-Kind  Name             ``wrN_index``        ``wrN_attr``
-====  ===============  ===================  ======================
-0     Vertex attribute Vertex v              Attribute a
-1     Primitive index  Primitive p           Must be 0
-2     Primitive attr.  Primitive p           Attribute a
-3     Descriptor       Ignored               Ignored
-====  ===============  ===================  ======================
+====  ================  ===================  ======================
+Kind  Name              ``wrN_index``        ``wrN_attr``
+====  ================  ===================  ======================
+0     Vertex attribute  Vertex v             Attribute a
+1     Primitive index   Primitive p          Must be 0
+2     Primitive attr.   Primitive p          Attribute a
+3     Descriptor        Ignored              Ignored
+====  ================  ===================  ======================
 
 3.2 Descriptor format
 ---------------------
@@ -101,8 +101,10 @@ Bits        Field               Meaning
 127:88      Reserved            Ignored
 ==========  ==================  =============================================
 
-Counts above their maximum are taken modulo the field width and are not
-checked. The workgroup's word total is ``TOTAL = VC*VA + PC + PC*PA``. A
+The workgroup's word total is ``TOTAL = VC*VA + PC + PC*PA``. A descriptor
+with a count above its maximum could never complete, because the index and
+attribute slot fields cannot name the missing words. It is handled as an
+oversized descriptor (section 3.5). A
 reference meshlet has VC = 64, VA = 8, PC = 126 and PA = 1, so TOTAL = 764.
 
 3.3 Word layout
@@ -135,12 +137,15 @@ Rule                 Contract
 Descriptor first     The first transfer of a workgroup is its descriptor. No
                      other write of that workgroup is presented on any port
                      before the descriptor transfer has completed.
-Launch window        At most SLOTS workgroups are outstanding, launched in tag
-                     order. A workgroup is outstanding from its descriptor
-                     transfer until its last beat is accepted at the PA port.
+Tag order            The descriptor of tag T+1 is presented only after the
+                     descriptor transfer of tag T has completed.
+Launch window        At most SLOTS workgroups are outstanding. A workgroup is
+                     outstanding from its descriptor transfer until its last
+                     beat is accepted at the PA port.
 Exactly once         Each word of the descriptor's layout is written once.
-Launch enable        No descriptor is presented while ``apb_launch_enable``
-                     is low, after the launcher's own synchronizer.
+Launch enable        No new descriptor is presented once ``apb_launch_enable``
+                     is seen low through the launcher's own synchronizer. A
+                     descriptor already presented is held until accepted.
 Reset                After ``rst_n`` the launcher restarts at tag 0 with no
                      workgroup outstanding, and presents no write of a
                      workgroup from before the reset.
@@ -162,7 +167,7 @@ Case                                        Outcome
 ==========================================  ===================================
 Descriptor, tag outside the window          Dropped and counted
 Descriptor, tag already allocated           Dropped and counted
-Descriptor, TOTAL above the slot size       Allocated with TOTAL = 0 and
+Descriptor, oversized                       Allocated with TOTAL = 0 and
                                             VC = PC = 0, and counted in
                                             OVERSIZE_COUNT
 Word, tag outside the window                Dropped and counted
@@ -173,7 +178,9 @@ Kind 1, p >= PC or attribute slot not 0     Dropped and counted
 Kind 2, p >= PC or a >= PA                  Dropped and counted
 ==========================================  ===================================
 
-A word that waits for its descriptor also holds every later word of its port.
+A descriptor is oversized when TOTAL is above the slot size, when VC or PC
+is above 128, or when VA or PA is above 8. A word that waits for its
+descriptor also holds every later word of its port.
 This cannot deadlock under the contract, because a descriptor waits only
 for the slot allocator and never for a write.
 
@@ -237,7 +244,7 @@ Address  Name             Access  Fields
 0x0C     WRITE_COUNT      RO      Transfers completed at the write ports
 0x10     MESHLET_COUNT    RO      Last beats accepted at the PA port
 0x14     DROP_COUNT       RO      Writes and descriptors dropped
-0x18     OVERSIZE_COUNT   RO      Descriptors above the slot size
+0x18     OVERSIZE_COUNT   RO      Oversized descriptors (section 3.5)
 =======  ===============  ======  ==========================================
 
 An access to any other address completes with ``pslverr``, and a write to

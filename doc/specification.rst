@@ -139,13 +139,13 @@ Cycle  Register                          Location
 
 Each slice stores 1,024 words of 128 bits. The memories are listed below.
 
-======================  ==================  =====  ================  =========================
-Memory                  Shape               Count  Size (um)         Contents
-======================  ==================  =====  ================  =========================
-Bank half               ``fakeram_256x64``  32     16.72 x 42.00     Attribute words
-Descriptor memory       ``fakeram7_128x64`` 1      16.72 x 21.60     Header per tag
-Release-order table     ``fakeram7_128x64`` 1      16.72 x 21.60     Slot and total per tag
-======================  ==================  =====  ================  =========================
+======================  ===================  =====  ================  =========================
+Memory                  Shape                Count  Size (um)         Contents
+======================  ===================  =====  ================  =========================
+Bank half               ``fakeram_256x64``   32     16.72 x 42.00     Attribute words
+Descriptor memory       ``fakeram7_128x64``  1      16.72 x 21.60     Header per tag
+Release-order table     ``fakeram7_128x64``  1      16.72 x 21.60     Slot and total per tag
+======================  ===================  =====  ================  =========================
 
 The macros have only a typical timing view, so every timing figure that
 depends on them is an estimate and carries a 10% derate. Their output is
