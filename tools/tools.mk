@@ -31,3 +31,7 @@ PICTURE_RUN    = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp $(OPENROAD) -exi
 EQUIV_RUN      = python3 $(TOOLS_DIR)/equiv.py
 
 SIM_RUN        = $(SIM) sim
+
+# Layout streams come from KLayout in batch mode
+KLAYOUT       ?= klayout
+STREAM_RUN     = $(KLAYOUT) -zz -r
