@@ -12,6 +12,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # =============================================================================
+# Mode
+# =============================================================================
+# Functional mode holds scan_en low. The scan enables, the test enables of the
+# clock gates and the forced macro disables are then static, so they are not
+# timed at speed here. The shift mode times them at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
 # Derates
 # =============================================================================
 set_timing_derate -early 0.95 -cell_delay

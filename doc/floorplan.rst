@@ -39,10 +39,11 @@ Macro area               5,617.9 um2      5,617.9 um2
 Core                     82.458 x 174.69  82.458 x 186.30
 Die                      84.618 x 176.85  84.618 x 188.46
 North strip              5.2 um           16.8 um
-Utilization, placed      53.7%            53.8%
+Utilization, placed      53.7%            54.2%
 =======================  ===============  ===============
 
-The placed utilization includes the taps and the buffers of repair. At
+The placed utilization includes the taps, the port buffers and the
+buffers of repair. At
 depth 2 or 3 the 53% height would be shorter than the macro stack, and the
 script then raises the height to the stack and warns.
 
@@ -87,7 +88,8 @@ holds a queue beside its macros.
 Functional pins are on the north edge and scan pins on the south edge. The
 pins of an edge are spread evenly between 2 um from each corner and
 alternate between M3 and M5. An M5 pin that would fall on an M5 supply strap
-moves to M3. Supply pins are the M6 straps.
+moves to M3. Supply pins are the M6 straps. Every signal port has a buffer
+of its own.
 
 The order of the north edge, from west to east, follows the data flow as
 given below.
@@ -183,20 +185,135 @@ write ports, 380 ps on the primitive assembly port, 4.5 ns on APB). The
 boundary budgets are checked across both levels by flat timing, which times
 the real paths.
 
-7 Routing Layers
+7 Clock Tree
+============
+
+The clock ``clk`` enters at the middle of the north edge and reaches 4,770
+flops, all of them behind one of the 695 clock gates. The tree is built
+from ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with a ``BUFx12`` at the
+root, and the builder balances the gated branches against each other.
+Clock wires are estimated with the M5 values of the platform (19.3 ohm/um
+and 0.172 fF/um), because the platform's own clock estimate of 51.4 ohm/um
+would size the tree for wires nearly three times as resistive as those it
+gets.
+
+The bank macros are taken off the clock before the tree is built. With
+them as sinks, the builder gave the macros a short tree of their own, and
+the sinks spread over 145 ps. Without them the flops lie within 15 ps of
+each other in the builder's estimate. Each macro then joins the register
+tree above the gates through a ``BUFx4`` beside its clock pin, fed from the
+nearest net of the tree that no gate follows. The macros therefore see
+their edge 17 to 63 ps before the mean of the flops, which eases hold on
+the macro inputs (50 ps of hold at every corner) and costs setup only on
+the address and data paths into the macros, which keep over 250 ps.
+
+The ``scan_en`` tree of section 5 is a data tree, which the tree builder
+leaves alone. Repair may resize its 272 buffers and buffer the trunk from
+the port, and the routed slice still holds all of them.
+
+The clock arrival after routing and extraction is given below.
+
+=========================  ==============  ==============
+Sinks                      Slow            Fast
+=========================  ==============  ==============
+Flops, mean                211 ps          125 ps
+Flops, range               196 to 225 ps   111 to 141 ps
+Bank macros                148 to 184 ps   84 to 108 ps
+Unit clock gates           68 to 153 ps    40 to 89 ps
+=========================  ==============  ==============
+
+The flops lie within 16 ps of their mean at both corners, so the registers
+on port paths stay well inside the 5% of the period that a block is
+allowed. The unit clock gates see their edge early, because each one sits
+upstream of its whole branch.
+
+8 Timing Repair
+===============
+
+Once the tree stands, every stage reads the SDC again with the tree flag
+set, so that the port delays count from the mean clock arrival of the
+flops (section 6). Setup and hold are repaired at the slow and the fast
+corner together after the tree, and again on the global routes. The
+margins are given below.
+
+==================  =======  ================================================
+Margin              Value    Reason
+==================  =======  ================================================
+Setup               20 ps    Room for the change from estimates to extraction
+Hold                9 ps     Extraction reads hold at the fast corner up to
+                             4 ps worse than the global routes, and flat
+                             timing of the top reads it 4 to 6 ps worse than
+                             the slice alone
+Hold, fakeram pins  50 ps    The macro's own hold time, at every corner
+==================  =======  ================================================
+
+The routed slice therefore keeps 4 to 6 ps of hold at the fast corner,
+which is what the top's flat timing takes from it.
+
+Hold repair may use the ``HB`` delay cells, which synthesis may not. About
+3,200 cells on hold paths are added in all. Nearly half of them sit between
+an input port, whose minimum delay is 0, and a holding-buffer flop. A
+quarter delay scan hops between flops of two gated branches. The rest sit
+between functional flops and, about 170 of them, at the macro inputs. On
+the global routes only the ends that miss the hold margin are repaired,
+because padding every narrow end as well took 930 buffers for 63 misses.
+
+9 Routing and Fill
+==================
+
+Signals use M2 to M6 and clocks M4 to M6. M1 holds the rails and the cell
+pins only, and no wire, pin or strap of the slice lies above M6. The global
+router sees 25% less capacity on every layer and stops with an error while
+any overflow is left. The detailed router runs up to 64 iterations and
+must end with no violation.
+
+The ASAP7 technology LEF holds no antenna rules. The antenna check runs on
+the routed slice and finds nothing to measure, so no diode is inserted.
+
+The rows are filled after routing with the plain ``FILLER`` and
+``FILLERxp5`` cells of both Vt flavors. Decap cells are not used, because
+their M1 shapes would be added after the router has placed its wires.
+
+10 GDS and Views
 ================
 
-Signals use M2 to M6 in the slice and clocks M4 to M6. M1 holds the rails
-and the cell pins only. No wire, pin or strap of the slice lies above M6.
+The GDS is merged by KLayout from the final DEF and the cell layouts of
+the kit, with the layer map of the platform's KLayout technology. The LEF
+files are named by absolute path, since the technology file counts its
+paths from the DEF's folder and would otherwise lose the vias. The kit has
+no layout for ``fakeram_256x64``, so each bank macro is an empty cell in
+the GDS, which sign-off treats as a black box with its LEF pins. Any other
+cell without a layout stops the merge.
 
-8 Verification
-==============
+The views for the top are written from the final layout. Each file is
+listed below.
+
+==========================  ================================================
+File                        Contents
+==========================  ================================================
+``msb_slice.lef``           Abstract, every layer in use blocked over the die
+``msb_slice.v``             Netlist without taps and fill
+``msb_slice_slow.spef``     Extracted parasitics for the slow corner
+``msb_slice_fast.spef``     Extracted parasitics for the fast corner
+``msb_slice.sdc``           Constraints as applied after the tree
+==========================  ================================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics. The timing views of the slice are written one corner at a time
+from an SDC without ``set_driving_cell``. With several corners loaded, the
+fast view would take the slow clock-to-output, and a driver on the ports
+would be counted into every arc.
+
+11 Verification
+===============
 
 The project's floorplan and scan check holds the placed slice and the
-settings of the flow to the targets of sections 1 to 7: utilization,
+settings of the flow to the targets of sections 1 to 6 and 9: utilization,
 keep-outs, pin sides and layers, macro orientation and order, chains traced
 through the netlist of the DEF, and routing layers. The stage checks of the
 flow stop it on an unconstrained endpoint, a constraint that matches
-nothing, an illegal or overlapping macro, or an open supply pin. Every
-figure here that depends on the macros rests on their typical-only view and
-is an estimate.
+nothing, an illegal or overlapping macro, or an open supply pin. On the
+final layout they also stop it on a signal net without wires, a wire above
+M6, or any violation that the router's checker finds. Every figure here
+that depends on the macros rests on their typical-only view and is an
+estimate.

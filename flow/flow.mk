@@ -123,15 +123,56 @@ $(SLICE_DIR)/4_scan_stitch.odb: $(SLICE_DIR)/3_global_place.odb $(SLICE_SCRIPTS)
 $(SLICE_DIR)/5_detail_place.odb: $(SLICE_DIR)/4_scan_stitch.checked $(SLICE_SCRIPTS)/detail_place.tcl $(SLICE_SCRIPTS)/report.tcl
 	$(call SLICE_STAGE,4_scan_stitch,5_detail_place,detail_place)
 
-# Cells stand on their rows only after the floorplan and detailed placement,
-# so the grid is traced there alone.
+# =============================================================================
+# Slice clock tree, routing and sign-off views
+# =============================================================================
+# From the clock tree on, every stage times the slow and the fast corner.
+SLICE_TIMED     = $(SLICE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT=$(1) $(PNR_RUN) -log $(SLICE_DIR)/$(2).log $(SLICE_SCRIPTS)/$(3).tcl
+
+.PHONY: slice-cts slice-groute slice-route slice-final slice-gds
+
+slice-cts: $(SLICE_DIR)/7_repair_timing.odb
+slice-groute: $(SLICE_DIR)/8_global_route.odb
+slice-route: $(SLICE_DIR)/9_detail_route.odb
+slice-final: $(SLICE_DIR)/final.checked
+slice-gds: $(SLICE_DIR)/final.gds
+
+$(SLICE_DIR)/6_clock_tree.odb: $(SLICE_DIR)/5_detail_place.checked $(SLICE_SCRIPTS)/clock_tree.tcl $(SLICE_SCRIPTS)/report.tcl
+	$(call SLICE_TIMED,5_detail_place,6_clock_tree,clock_tree)
+
+$(SLICE_DIR)/7_repair_timing.odb: $(SLICE_DIR)/6_clock_tree.odb $(SLICE_SCRIPTS)/repair_timing.tcl
+	$(call SLICE_TIMED,6_clock_tree,7_repair_timing,repair_timing)
+
+$(SLICE_DIR)/8_global_route.odb: $(SLICE_DIR)/7_repair_timing.odb $(SLICE_SCRIPTS)/global_route.tcl
+	$(call SLICE_TIMED,7_repair_timing,8_global_route,global_route)
+
+$(SLICE_DIR)/9_detail_route.odb: $(SLICE_DIR)/8_global_route.odb $(SLICE_SCRIPTS)/detail_route.tcl
+	$(call SLICE_TIMED,8_global_route,9_detail_route,detail_route)
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/9_detail_route.odb $(SLICE_SCRIPTS)/final.tcl
+	$(call SLICE_TIMED,9_detail_route,final,final)
+
+# The bank macros have no layout in the kit and stay empty cells in the GDS
+SLICE_MACRO     = fakeram_256x64
+SLICE_GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_ALL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.checked $(SLICE_SCRIPTS)/stream.py
+	$(STREAM_RUN) $(SLICE_SCRIPTS)/stream.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(SLICE_ALL_LEFS))" \
+	  -rd design=$(SLICE_DIR)/final.def -rd top_cell=msb_slice -rd cells="$(SLICE_GDS_CELLS)" \
+	  -rd empty_allowed="$(SLICE_MACRO)" -rd out=$@ > $(SLICE_DIR)/final.gds.log 2>&1 \
+	  || (tail -20 $(SLICE_DIR)/final.gds.log; rm -f $@; exit 1)
+
+# Cells stand on their rows at every stage but the stitch, so the grid is
+# traced at all the others. The final layout's routes are checked too.
 $(SLICE_DIR)/%.checked: $(SLICE_DIR)/%.odb $(SLICE_SCRIPTS)/check.tcl
-	$(SLICE_ENV) FLOW_INPUT=$* FLOW_GRID=$(if $(filter 4_scan_stitch,$*),0,1) \
+	$(SLICE_ENV) FLOW_INPUT=$* FLOW_GRID=$(if $(filter 4_scan_stitch,$*),0,1) FLOW_ROUTED=$(if $(filter final,$*),1,0) \
 	  $(PNR_RUN) -log $(SLICE_DIR)/$*.check.log $(SLICE_SCRIPTS)/check.tcl
 	touch $@
 
 # =============================================================================
-# Equivalence of the stitched netlist
+# Equivalence of the stitched and the routed netlist
 # =============================================================================
 SLICE_LIBS      = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
                     SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -146,9 +187,13 @@ slice_equiv = $(EQUIV_RUN) --top msb_slice --netlist $(1) --work $(2) \
   --hints $(SLICE_SYNTH)/hints --clock clk --constant scan_en=0 --remove-port scan_out \
   --threads $(THREADS)
 
-.PHONY: slice-equiv
+.PHONY: slice-equiv slice-final-equiv
 slice-equiv: $(SLICE_DIR)/4_scan_stitch.odb
 	$(call slice_equiv,$(SLICE_DIR)/4_scan_stitch.v,$(SLICE_DIR)/equiv)
+
+# The routed netlist, after the tree, repair and port buffers
+slice-final-equiv: $(SLICE_DIR)/final.checked
+	$(call slice_equiv,$(SLICE_DIR)/final.v,$(SLICE_DIR)/final_equiv)
 
 # =============================================================================
 # Bad inputs
@@ -185,10 +230,23 @@ check-cases: $(SLICE_DIR)/5_detail_place.odb
 	  $(PNR_RUN) -log $(CASES_DIR)/crossed_data.log $(SLICE_SCRIPTS)/edit.tcl > /dev/null
 	@$(call expect_failure,$(call slice_equiv,$(CASES_DIR)/crossed_data.v,$(CASES_DIR)/equiv),crossed_data)
 
+# The routed checks need the final layout, so their cases run apart from the
+# placement cases above
+.PHONY: check-route-cases
+check-route-cases: $(SLICE_DIR)/final.checked
+	@mkdir -p $(CASES_DIR)
+	@for edit in unrouted_net wire_on_m7 signal_short; do \
+	  $(call expect_failure,$(SLICE_ENV) FLOW_EDIT=$(FLOW_CASES)/$$edit.tcl FLOW_INPUT=final FLOW_GRID=1 FLOW_ROUTED=1 $(PNR_RUN) $(SLICE_SCRIPTS)/check.tcl,$$edit); \
+	done
+	@$(call expect_failure,$(STREAM_RUN) $(SLICE_SCRIPTS)/stream.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(SLICE_ALL_LEFS))" \
+	  -rd design=$(SLICE_DIR)/final.def -rd top_cell=msb_slice -rd cells="$(firstword $(SLICE_GDS_CELLS))" \
+	  -rd empty_allowed="$(SLICE_MACRO)" -rd out=$(CASES_DIR)/missing_cells.gds,missing_cells)
+
 # =============================================================================
 # Project checks and pictures
 # =============================================================================
-.PHONY: check-shape check-slice-plan slice-ci slice-picture
+.PHONY: check-shape check-slice-plan slice-ci slice-picture slice-routed-picture
 
 check-shape: $(PLATFORM_STAMP)
 	python3 scripts/checks/shape_absent.py $(BUILD) --platform $(PLATFORM_DIR)
@@ -203,4 +261,9 @@ slice-ci: slice-place slice-equiv check-slice-plan
 slice-picture: $(SLICE_DIR)/5_detail_place.checked
 	FLOW_PLATFORM=$(PLATFORM_DIR) PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$(SLICE_DIR)/5_detail_place.def \
 	PICTURE_PNG=$(abspath runs/msb_slice_placed.png) PICTURE_RESOLUTION=0.12 \
+	$(PICTURE_RUN) flow/picture.tcl
+
+slice-routed-picture: $(SLICE_DIR)/final.checked
+	FLOW_PLATFORM=$(PLATFORM_DIR) PICTURE_MACROS=$(SLICE_MACRO) PICTURE_DEF=$(SLICE_DIR)/final.def \
+	PICTURE_PNG=$(abspath runs/msb_slice_routed.png) PICTURE_RESOLUTION=0.12 \
 	$(PICTURE_RUN) flow/picture.tcl

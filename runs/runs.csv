@@ -19,5 +19,14 @@ E3,tungsten_msb,first top RTL,4,early sign-off (FAIL exceptions),-,-,-,-,-,-,-,-
 E4,tungsten_msb,first top RTL,4,early sign-off (PARTIAL),-,-,-,-,-,-,-,-,-,constraints_early.rst
 P8,msb_slice,current slice RTL,4,global placement,0,0,204.8,-6.9,0.099 (density),-,2042.9,9726,0.535,slice_first_placement.rst
 P9,msb_slice,current slice RTL,4,detailed placement,0,0,80.3,-7.1,-,-,2070.8,9998,0.537,slice_first_placement.rst
-P4,msb_slice,depth 6 RTL,6,global placement,0,0,173.2,-6.7,-,-,2561.3,11255,0.536,slice_depth6_placement.rst
-P5,msb_slice,depth 6 RTL,6,detailed placement,0,0,68.7,-6.8,-,-,2589.5,11527,0.538,slice_depth6_placement.rst
+P10,msb_slice,depth 6 RTL,6,global placement,0,0,173.2,-6.7,-,-,2561.3,11255,0.536,slice_depth6_placement.rst
+P11,msb_slice,depth 6 RTL,6,detailed placement,0,0,68.7,-6.8,-,-,2589.5,11527,0.538,slice_depth6_placement.rst
+C1,msb_slice,depth 6 RTL,6,clock tree (macros as sinks),-57.7,-349.9,-57.7,-65.8,-,-,-,-,-,slice_clock_tree.rst
+C2,msb_slice,depth 6 RTL,6,clock tree (macros joined after),-52.7,-318.9,-52.7,-58.7,-,-,-,-,-,slice_clock_tree.rst
+C3,msb_slice,depth 6 RTL,6,clock tree (skew limit 20 ps),-85.7,-373.8,-85.7,-59.9,-,-,-,-,-,slice_clock_tree.rst
+R1,msb_slice,depth 6 RTL,6,final (sign-off FAIL electrical),0,0,83.4,5.8,0,0,2754.3,13338,0.548,slice_routed.rst
+R2,msb_slice,depth 6 RTL,6,final (port buffers),0,0,74.5,6.9,0,0,2848.5,14935,0.555,slice_routed.rst
+R3,msb_slice,depth 6 RTL,6,final (hold misses only on routes),0,0,39.2,5.2,0,0,2797.8,14065,0.551,slice_routed.rst
+R4,msb_slice,depth 6 RTL,6,final (setup margin 20 ps; sign-off PASS),0,0,57.0,4.9,0,0,2798.6,14071,0.551,slice_routed.rst
+R5,msb_slice,depth 6 RTL,6,final (scan_en case analysis; sign-off PASS),0,0,169.4,2.2,0,0,2830.2,14438,0.553,slice_routed.rst
+R6,msb_slice,depth 6 RTL,6,final (hold margin 9 ps; sign-off PASS),0,0,168.4,5.6,0,0,2858.1,14919,0.555,slice_routed.rst

@@ -2,9 +2,9 @@
 .. slice_depth6_placement.rst : slice placed at the chosen queue depth
 .. ----------------------------------------------------------------------------
 
-==========================================
-Runs P4 and P5: Slice Placed at Depth 6
-==========================================
+===========================================
+Runs P10 and P11: Slice Placed at Depth 6
+===========================================
 
 1 Change
 ========
@@ -21,17 +21,17 @@ The figures before and after the change are given below. Both are placed
 with ideal clocks at the slow corner, with scan flops, clock gates, 5%
 derates, the 10% macro derate and 30 ps of uncertainty.
 
-===========================  ===========  ===========
-Figure                       Depth 4 (P3) Depth 6 (P5)
-===========================  ===========  ===========
-Instances                    8,940        11,527
-Cell area (um2)              2,019.2      2,589.5
-Utilization                  53.8%        53.8%
-Setup slack, global place    +125.1 ps    +173.2 ps
-Setup slack, detailed place  +80.5 ps     +68.7 ps
-Hold slack (ideal clocks)    -6.2 ps      -6.8 ps
-Scan chains                  6 x 606      6 x 795
-===========================  ===========  ===========
+===========================  =============  =============
+Figure                       Depth 4 (P3)   Depth 6 (P11)
+===========================  =============  =============
+Instances                    8,940          11,527
+Cell area (um2)              2,019.2        2,589.5
+Utilization                  53.8%          53.8%
+Setup slack, global place    +125.1 ps      +173.2 ps
+Setup slack, detailed place  +80.5 ps       +68.7 ps
+Hold slack (ideal clocks)    -6.2 ps        -6.8 ps
+Scan chains                  6 x 606        6 x 795
+===========================  =============  =============
 
 The worst path after detailed placement runs from ``scan_en`` (476 ps
 budget) through its buffer tree to the scan enable of

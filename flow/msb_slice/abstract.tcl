@@ -44,9 +44,19 @@ if {$corner eq ""} {
 # Timing view
 # =============================================================================
 # The SDC has no driving cell on the ports. A driver there would be counted
-# into every arc of the view and again by the top's own cells.
+# into every arc of the view and again by the top's own cells. A routed
+# slice is timed with its clock tree and extracted wires, a placed one with
+# ideal clocks and estimated wires.
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name msb_slice_$corner -cell_name msb_slice $views/msb_slice_$corner.lib

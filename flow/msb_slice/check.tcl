@@ -109,6 +109,77 @@ foreach name {VDD VSS} {
 }
 
 # =============================================================================
+# Routes
+# =============================================================================
+# Every signal net with a load has wires, none above the top routing layer,
+# and the router's own checker finds no violation.
+if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
+  set tech      [ord::get_db_tech]
+  set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+  set decoder   [odb::dbWireDecoder]
+  set unrouted  0
+  set high      0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 10} {
+        lappend failures "net [$net getName] has no wires"
+      }
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+        incr high
+        lappend failures "net [$net getName] has wires on [[$decoder getLayer] getName]"
+        break
+      }
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [$box getTechLayer]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layer [[$box getTechVia] getTopLayer]
+        } else {
+          set layer [[$box getBlockVia] getTopLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+          lappend failures "supply net $name has shapes on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+
+  set drc_report $out/$::env(FLOW_INPUT).drc.rpt
+  if {[info exists ::env(FLOW_EDIT)] && $::env(FLOW_EDIT) ne ""} {
+    file mkdir $out/cases
+    set drc_report $out/cases/[file rootname [file tail $::env(FLOW_EDIT)]].drc.rpt
+  }
+  drt::check_drc -output_file $drc_report
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  if {$markers} {
+    lappend failures "$markers routing violations in $drc_report"
+  }
+  puts "routes: $unrouted nets without wires, $high above $top_routing_layer, $markers violations"
+}
+
+# =============================================================================
 # Verdict
 # =============================================================================
 foreach failure $failures {

@@ -7,6 +7,10 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port that switches gets a buffer of its own, which sign-off asks of
+# a block. Ports that reach a register directly would have none otherwise.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 global_connect

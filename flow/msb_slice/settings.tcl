@@ -6,6 +6,7 @@
 # Libraries
 # =============================================================================
 set vt_flavors         {LVT SLVT}
+set corner_libraries   {slow SS fast FF}
 set macro_master       fakeram_256x64
 set site               asap7sc7p5t
 set tap_master         TAPCELL_ASAP7_75t_L
@@ -52,8 +53,35 @@ set scan_en_buffer     BUFx4_ASAP7_75t_L
 set place_density      0.60
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+# Margins in ps. Extraction reads hold at the fast corner up to 4 ps worse
+# than the global routes do, and flat timing of the top reads hold inside a
+# block 4 to 6 ps worse than the block alone. Repair aims at 9 ps, so that
+# the routed slice keeps those 4 to 6 ps.
+set setup_margin       20
+set hold_margin        9
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# =============================================================================
 # Routing
 # =============================================================================
 set signal_layers      M2-M6
 set clock_layers       M4-M6
 set top_routing_layer  M6
+set routing_adjustment 0.25
+set route_iterations   64
+
+# =============================================================================
+# Fill
+# =============================================================================
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
