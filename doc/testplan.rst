@@ -1,0 +1,480 @@
+.. ----------------------------------------------------------------------------
+.. testplan.rst : testbench runs, checks and coverage
+.. ----------------------------------------------------------------------------
+
+=========================
+Tungsten-MSB Test Plan
+=========================
+
+1 Testbench
+===========
+
+The testbench ``tungsten_msb_tb`` checks ``tungsten_msb`` at its ports
+against a transaction-level reference model written from the Interface
+Specification. It never looks inside the design, so the same runs serve the
+RTL and the netlists. A launcher drives the four write ports under the
+ingress contract, a sink takes beats at the PA port, and an APB master
+programs and reads the registers. The model predicts every beat and every
+register value, and the checks in section 3 run in every cycle of every
+run. The components are listed below.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+``tb/msb_tb_pkg.sv``       Write and workgroup classes, reference model
+``tb/msb_launcher.sv``     Write port driver that keeps the ingress contract
+``tb/msb_pa_sink.sv``      PA port sink, beat checks, first beat timing
+``tb/msb_apb_master.sv``   APB3 master, protocol and reset checks on APB
+``tb/tungsten_msb_tb.sv``  Top: clocks, resets, design, per-cycle checks, runs
+``tb/bench.f``             File list: models, RTL in compile order, testbench
+``tb/latency/``            Latency test (section 5) and its file list
+=========================  ====================================================
+
+``clk`` runs at the period given by ``+period_ns`` (0.952 ns at sign-off).
+``pclk`` runs at 10 ns and starts 3.137 ns after time 0, so the two clocks
+drift against each other. The testbench drives every input half a period
+after a rising edge of its clock and samples every output on the rising
+edge. The plusargs are listed below.
+
+==================  =========  ===============================================
+Plusarg             Default    Use
+==================  =========  ===============================================
+``+test=NAME``      workload   Selects the run (section 2)
+``+seed=N``         1          Seeds ``$urandom`` for data, shapes and timing
+``+period_ns=X``    0.952      ``clk`` period in ns
+==================  =========  ===============================================
+
+A run passes when its last line is ``BENCH PASS``. Every failed check
+prints ``BENCH FAIL`` with the simulation time and the expected and seen
+values. A run with failures ends with a summary line and ``$fatal``, so it
+also fails on the exit code. Every run has a watchdog, and every wait for
+the design has its own time-out, so a hang fails with a list of the
+outstanding workgroups and the state of each port.
+
+2 Runs
+======
+
+Each run starts with both resets asserted 0.1 ns after time 0 and released
+on their own clocks, and ends with an exact check of every counter and of STATUS
+once the block has drained. The runs are listed below with the rules and
+review findings that they cover. Section numbers refer to the Interface
+Specification, and DR and SR numbers to the Design Review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 26 18
+
+   * - Run
+     - Stimulus
+     - Checks beyond section 3
+     - Covers
+   * - ``test=workload``
+     - The reference workload of section 4.2: 28 reference meshlets,
+       descriptor on port 0, vertex v on port v mod 4 and primitive p on
+       port p mod 4, every port kept valid, ``pa_ready`` held high.
+       Counters are read over APB throughout.
+     - Prints ``FIGURE meshlet_cycles``, the mean interval between the
+       first beats of meshlets 5 to 25 (20 intervals) rounded up, and
+       fails above 210. Also the activity run for power.
+     - 4.2, DR7
+   * - ``test=random``
+     - 260 workgroups of random shape (TOTAL = 0, small, large, oversize),
+       descriptors and words on random ports with random gaps, random
+       values on idle ports, ``pa_ready`` always high, random or in
+       bursts, a slot size of 4 to 16 units chosen by the seed, and stray
+       words outside the window. Counters and STATUS read throughout.
+     - At least two workgroups outstanding at once.
+     - 3.3 to 3.5, 4, 5, 7, SR1
+   * - ``test=slots``
+     - Traffic at 12, 16, 4, 64, 20 and again 12 units, each with a
+       workgroup whose TOTAL equals the slot size and one a word larger
+       (at 64 units, the largest legal TOTAL of 2,176 words).
+       ``pa_ready`` is held low until the launch window is full.
+     - SLOTS and UNITS_IN_USE in STATUS at each size, the window filled to
+       exactly SLOTS. SLOT_SIZE writes while enabled, while enabled and
+       busy, while disabled and busy, and of 0, 3, 65 and 127 complete
+       with ``pslverr`` and leave the register unchanged.
+     - 3.5, 5, DR4
+   * - ``test=dr1``
+     - 200 workgroups in which each descriptor follows the words of the
+       previous workgroup on its own port while its words go to the other
+       ports, with ``pa_ready`` high or random. Every fourth workgroup
+       sends one word before its descriptor, on another port, when its
+       tag is in the window (the waiting case of section 3.5). Tags wrap
+       past 128, so the tag map holds stale slots.
+     - Data of older and newer meshlets. Fails unless at least one
+       descriptor was taken within 3 cycles of a stall on its port with
+       words of its workgroup taken on other ports within 3 cycles after
+       it.
+     - 3.4, 3.5, 7, DR1
+   * - ``test=reset_clk``
+     - Slot size 16 units and traffic up to tag 44, then ``rst_n`` falls
+       during a STATUS read and stays low while seven registers are read.
+       Before it rises, the launcher presents a new descriptor for tag 0
+       and three writes from before the reset (two stale words and a
+       stale descriptor). Traffic then restarts at tag 0.
+     - The STATUS read in flight and every STATUS or counter read with
+       ``rst_n`` low complete with ``pslverr`` and 0. CTRL and SLOT_SIZE
+       keep their values. The four first transfers complete at edge k+2.
+       The stale writes are dropped and counted (DROP_COUNT = 3).
+     - 5, 6, 6.1, DR3, DR5
+   * - ``test=reset_pclk``
+     - Slot size 16 units and traffic with workgroups partly written,
+       then ``presetn`` falls during a STATUS read for about 7 ``pclk``
+       cycles.
+     - The read does not complete. The first access, started after edge
+       k+1, completes with no wait state and reads CTRL = 0. SLOT_SIZE
+       reads 12. Allocated workgroups complete, then STATUS shows EMPTY,
+       ENABLED = 0 and 12 units with 5 slots. Traffic then resumes.
+     - 5, 6, 6.2, DR4, DR5, SR2
+   * - ``test=apb``
+     - Reset values of all seven registers, CTRL with unused bits,
+       writes to every read-only register, reads and writes at unmapped
+       (0x1C to 0xFC) and unaligned addresses, SLOT_SIZE of 4, 64, 3, 65
+       and 0, back-to-back accesses, then 60 random workgroups with stray
+       words while counters and STATUS are read continuously.
+     - ``pslverr`` exactly where section 5 gives it, no register changed
+       by a refused write, unused bits read 0.
+     - 5
+   * - ``test=violations``
+     - With the release tag held by a workgroup missing one word: four
+       descriptors outside the window or for the allocated tag and twelve
+       words outside their descriptor or the window. Then oversize
+       descriptors of 769 words, of 4,097 words (counts past their field
+       maximum) and of 4,080 words with six words each, the first one's
+       words held back until it has retired, a TOTAL = 0 and a full
+       768-word workgroup. Last, a descriptor and a descriptor outside the
+       window taken on two ports at one edge.
+     - DROP_COUNT = 35 and OVERSIZE_COUNT = 3 exactly. Each oversize
+       descriptor gives one header-only beat, and its late words are
+       dropped without a hang. The held workgroup and every later one are
+       intact. Fails unless the two descriptors meet at one edge.
+     - 3.2, 3.5, 4, 7, C1, C2
+   * - ``test=zero``
+     - 20 workgroups with TOTAL = 0 in a row with 5 slots and ``pa_ready``
+       high, 20 more with random ``pa_ready``, then 40 alternating with
+       small workgroups.
+     - One beat each with first = last = 1, keep = 0 and its header. All
+       80 launched, so the window kept moving.
+     - 4, SR1
+   * - ``test=disable``
+     - Two workgroups, a reference meshlet A in the reference placement,
+       then B's descriptor behind A's words on port 0 with B's words on
+       ports 1 to 3, and four more. CTRL.ENABLE is cleared as soon as B's
+       descriptor is taken.
+     - SLOT_SIZE write refused while B is held. Everything allocated
+       completes, EMPTY sets, ``apb_launch_enable`` is low, then a
+       SLOT_SIZE write of 16 succeeds and traffic resumes at 4 slots.
+     - 3.4, 5, SR2
+   * - ``test=bound``
+     - Eight single meshlets in an idle block (TOTAL 1 on each port, 5,
+       10, 17 and 764 words), with the completing word held until 60
+       cycles after every other word.
+     - First beat between 11 and 20 cycles after the completing write
+       (section 4 of this plan gives the count).
+     - 4.1, DR6
+   * - ``test=idle``
+     - 12 reference meshlets, then 3,000 ``clk`` cycles with both clocks
+       running, constant inputs and no APB access.
+     - Prints ``FIGURE load_start_ns`` and ``load_end_ns`` (first beats
+       of meshlets 3 and 11) and ``FIGURE idle_start_ns`` and
+       ``idle_end_ns``. No beat and no transfer in the idle window.
+     - Idle power, DR5
+
+3 Checks in Every Run
+=====================
+
+The checks below run in every cycle of every run, whatever the stimulus.
+Each names the rule of the Interface Specification that it holds the
+design to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Check
+     - Failure reported
+     - Rule
+   * - Every accepted beat matches the oldest allocated workgroup in tag
+       order from 0: ``pa_tag``, ``pa_first``, ``pa_last``, ``pa_keep``,
+       ``pa_header`` on the first beat and every kept word.
+     - Field, beat number, workgroup shape, expected and seen values
+     - 3.3, 4
+   * - No kept word is released before its write, and no first beat comes
+       earlier than 11 cycles after the completing write.
+     - Word offset, or the distance in cycles
+     - 4, 4.1
+   * - No beat arrives while no workgroup is allocated.
+     - Tag of the beat
+     - 4
+   * - While ``pa_valid`` is high and ``pa_ready`` low, ``pa_valid`` stays
+       high and all 589 bits of the ``pa_*`` outputs hold.
+     - Tag of the waiting beat
+     - 4
+   * - While ``rst_n`` is low, and in any ``clk`` cycle in which it was
+       low, ``wrN_ready`` and ``pa_valid`` are 0, checked 10 ps after the
+       pin falls and at every edge.
+     - Ready bits or valid seen
+     - 6, 6.1
+   * - While ``presetn`` is low, and in any ``pclk`` cycle in which it was
+       low, ``apb_pready`` and ``apb_launch_enable`` are 0.
+     - Signal seen
+     - 5, 6.2
+   * - ``apb_launch_enable`` equals the last CTRL.ENABLE written, from the
+       cycle after the write.
+     - Both values
+     - 5
+   * - Out of reset, ``wrN_ready``, ``pa_valid``, ``apb_pready`` in an
+       access phase, ``apb_pslverr`` and read data at completion are never
+       unknown (four-state simulator).
+     - Signal seen
+     - 6, DR2
+   * - CTRL and SLOT_SIZE accesses complete with no wait state. Every APB
+       access completes within 64 ``pclk`` cycles.
+     - Address and wait states
+     - 5
+   * - The testbench's own master keeps APB3 rules: setup before access,
+       request stable until completion.
+     - Master rule broken
+     - APB3
+   * - The bench's own plan: no descriptor presented with the launch
+       enable low, no window overrun, no word written twice, every write
+       kept or dropped as the run intended.
+     - ``bench fault`` with the write
+     - 3.4
+
+The Reference and Murphi Models document lists counterexamples that each
+need a testbench case. They are covered as below.
+
+===  ==========================================================================
+ID   Testbench case
+===  ==========================================================================
+C1   Run ``test=violations``: the words of an oversize workgroup are held
+     until it has retired, then sent, dropped and counted.
+C2   The launcher keeps rule R12. Run ``test=violations`` presents a
+     descriptor at R + SLOTS while R is held and expects it dropped.
+C3   Run ``test=bound`` in the four-state simulator starts with a 1-word
+     meshlet, so its only beat has three unwritten words with keep 0. Only
+     kept words are compared.
+C4   Run ``test=workload`` and its figure.
+===  ==========================================================================
+
+4 Reference Model
+=================
+
+The model holds, for each tag, the workgroup allocated to it and the data
+of every word written. It takes each write at the edge of its transfer and
+classifies it by the table of section 3.5 against the release tag R and the
+slot size in use. A word whose tag is in the window but not yet allocated
+is held until its descriptor arrives, as the design must hold it. R moves
+when a last beat is accepted, and the counters count as section 5 defines
+them.
+
+The block may take a write some cycles after its transfer, and it may move
+its own release tag as soon as a last beat is issued. The model therefore
+gives exact values only where the timing is defined, and bounds elsewhere,
+as listed below.
+
+==================  ==========================================================
+Register            Check while traffic runs
+==================  ==========================================================
+WRITE_COUNT         Equal to the model's value at some ``clk`` edge between
+                    the start of the setup phase and the completing edge
+MESHLET_COUNT       As WRITE_COUNT
+DROP_COUNT          Not below the previous read, not above the model's count
+OVERSIZE_COUNT      As DROP_COUNT
+STATUS              UNITS_IN_USE and SLOTS exact, ENABLED = 1 (these reads
+                    are made only while enabled), EMPTY = 0 while a workgroup
+                    stayed allocated through the access, NEXT_TAG between R
+                    at the start and R plus the outstanding workgroups at the
+                    end
+==================  ==========================================================
+
+Once the block has drained (launcher idle, no workgroup allocated, then 64
+more cycles) every counter and STATUS must equal the model exactly.
+
+Test writes meant to be dropped are chosen so that the outcome cannot
+depend on when the block checks them. A word sent outside the window gets
+the tag R + 64 when it is presented, which no window of at most 16 tags
+can reach while it is in flight. Descriptors outside the window are placed
+behind R or past R + SLOTS while the workgroup at R is held incomplete.
+
+The first beat timing is counted in ``clk`` edges. The completing write
+transfers at edge w, and the first beat is seen valid at edge p, which is
+the earliest edge at which it can be accepted. The distance p - w must be
+11 to 20. The release latency of section 5 counts the same way from the
+edge at which the issue register is seen valid.
+
+5 Latency Test
+==============
+
+The release latency is measured from the release engine's issue register,
+which cannot be seen at the ports, so its test stands apart from the
+sign-off runs. ``tungsten_msb_latency_tb`` in ``tb/latency/`` reuses the
+launcher, sink and model, runs four reference meshlets and workgroups of
+1, 0, 5 and 17 words with ``pa_ready`` held high, and pairs
+every beat with the issue event of ``dut.u_release_engine.issue_valid``.
+Because ``pa_ready`` never falls, every beat is uncontended. It prints
+``release latency N cycles`` for the minimum and the maximum, fails when a
+beat takes more than 7 cycles or other than the specified 5, and fails when
+the number of issue events differs from the number of beats.
+
+6 Readings of the Specification
+===============================
+
+Where the Interface Specification leaves a point open, the testbench takes
+the reading below. A design that takes another reading will fail the
+run named, and the point should then be settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Point
+     - Reading of the testbench
+     - Run
+   * - Whether an oversize descriptor also counts in DROP_COUNT
+     - It does not. It is allocated and counted in OVERSIZE_COUNT only,
+       and its words are dropped and counted.
+     - violations
+   * - Counts above their maximum (section 3.2)
+     - TOTAL is computed from the raw field values, so VC = 255, VA = 15,
+       PC = 17 and PA = 15 give 4,097 words, which is oversize at every
+       slot size and is not taken modulo 4,096.
+     - violations
+   * - The cycle count of the port-level bound of section 4.1
+     - From the edge of the completing transfer to the first edge at
+       which the beat is seen valid (section 4 of this plan).
+     - bound
+   * - Which ``pa_*`` bits must hold while a beat waits
+     - All of them, including words whose keep bit is 0 and
+       ``pa_header`` on later beats, as section 4 says every output holds.
+     - every run
+   * - A descriptor already presented when ``apb_launch_enable`` falls
+     - It stays presented until taken. Only new descriptors are held
+       back (rule R13 of the Reference and Murphi Models).
+     - disable, reset_pclk
+   * - Launch order of descriptors (section 3.4)
+     - The launcher presents the descriptor of tag T + 1 only once that of
+       tag T has been taken (rule R12). Two descriptors then meet at one
+       edge only when one of them breaks the contract, as in run
+       ``test=violations``.
+     - every run
+   * - A word presented before its descriptor (sections 3.4 and 3.5)
+     - It breaks the descriptor-first rule, but section 3.5 defines the
+       outcome while its tag is in the window, so the testbench uses it.
+     - dr1
+   * - Wait states of unmapped, unaligned and read-only accesses
+     - Any number up to the 64-cycle time-out.
+     - apb
+   * - SLOT_SIZE values with bits above bit 6 set
+     - Not written. It is open whether the range check uses the whole
+       word or the UNITS field.
+     - none
+   * - When ``rst_n`` falls late in the wait of a STATUS read
+     - Not tested. The testbench asserts it early in the access phase.
+     - reset_clk
+
+7 Running
+=========
+
+The sign-off command builds the testbench in Verilator and runs it once
+for each entry of the bench's plusargs list, adding ``+period_ns`` last.
+The same runs can be made by hand from the project's root, as below.
+
+.. code-block:: sh
+
+   verilator --binary --timing --assert -Wno-fatal \
+       --top-module tungsten_msb_tb -f tb/bench.f -Mdir build/tb/vl -j 4
+   build/tb/vl/Vtungsten_msb_tb +test=random +seed=3 +period_ns=0.952
+
+The project's four-state simulator runs the same file list with the same
+plusargs, and the latency test from ``tb/latency/latency.f`` with top
+``tungsten_msb_latency_tb``. Its command lines are kept under ``tools/``.
+It shows unknown values that Verilator hides, so every run should pass in
+both before a change lands.
+
+8 Results
+=========
+
+Every run passed in both simulators on the RTL of this revision, with the
+twelve plusargs entries below and ``+period_ns=0.952``. The seeded runs
+also passed with seeds 2 to 9 in Verilator and 2 to 6 in the four-state
+simulator. From random initial values (three seeds each) the testbench's
+checks passed in all twelve runs in Verilator, but two assertions of the
+slice RTL fire at time 0, before reset, and stop such a run unless it is
+told to continue. The times are wall-clock seconds on the project's
+machine, for the run alone in Verilator and for compiling and running in
+the four-state simulator. The Verilator build takes about 1.5 minutes.
+
+=========================  =========  ===========  ===============================
+Run                        Verilator  Four-state   Figures
+=========================  =========  ===========  ===============================
+``test=workload``          0.16       1.26         ``meshlet_cycles`` 195
+``test=random``            0.21       1.32         slot size 11 units at seed 1
+``test=slots``             0.14       0.81
+``test=dr1``               0.25       1.05         24 stalled descriptors, 50 early
+``test=reset_clk``         0.08       0.46
+``test=reset_pclk``        0.10       0.55
+``test=apb``               0.09       0.28         at most 3 wait states
+``test=violations``        0.04       0.20
+``test=zero``              0.04       0.21
+``test=disable``           0.04       0.31
+``test=bound``             0.03       0.23         first beat 15 cycles
+``test=idle``              0.11       0.63         idle window 3013 to 5869 ns
+Total                      1.29       7.31
+=========================  =========  ===========  ===============================
+
+The latency test gives 5 cycles on all 773 beats in both simulators.
+
+Each check was shown to fail on a bad input before it was trusted. A
+wrapper around the design, kept outside the repository, altered one port
+behaviour at a time: a data, keep, first, last, tag or header bit of one
+beat, ``pa_valid`` dropped or ``pa_data`` changed while a beat waited,
+ready or valid high under reset, an unknown ``wrN_ready``, ``apb_pready``
+high under ``presetn``, an inverted launch enable, no ``pslverr``, a wait
+state on CTRL, a read that never completes, counters and STATUS fields off
+by one, error data that is not 0, ready late after reset, a lost
+descriptor, an index word taken with a nonzero attribute slot, a first
+beat held back 8 cycles, a spurious beat and a throttled write port. Each
+of the 29 cases failed the run meant to catch it, and the unaltered design
+passed. The lower bound of 11 cycles, the same-edge descriptor case and
+the check that no word is released before its write were shown to fail by
+changing a copy of the testbench instead.
+
+9 Limits
+========
+
+The testbench sees only the ports, so some rules are checked less directly
+than their wording asks. They are listed below so that other checks can
+cover them.
+
+* The stall of DR1 is produced by load and recognized by its signature at
+  the ports: a descriptor taken within 3 cycles of a stall on its port,
+  and words of its workgroup taken on other ports within 3 cycles after
+  it. Whether the descriptor really waited inside the block is not
+  visible. The early words of run ``test=dr1`` make the waiting case
+  certain, but through the rule of section 3.5 rather than the contract.
+* DROP_COUNT and OVERSIZE_COUNT are exact only once the block has
+  drained. While traffic runs they are bounded.
+* The 32-bit counters are never driven to their wrap.
+* A word that waits for its descriptor also holds the later words of its
+  port. Nothing at the ports shows this beyond the data checks.
+* The lower bound of 11 cycles and the check that no word is released
+  before its write cannot be provoked from outside the block.
+* No access starts while ``rst_n`` is low and ends after it rises, and
+  ``rst_n`` never falls late in the wait of a read. The two resets fall
+  together only at power-on.
+* The typical 3 to 5 wait states of STATUS and counter reads are printed
+  but not held as a limit, and the time EMPTY takes to set after the last
+  beat is not bounded.
+* ``scan_out`` is not checked, because it carries the chains in the
+  netlists.
+* Runs were made at the sign-off period only. The checks count cycles, so
+  another period changes no expected value.
+* Each random run covers the shapes that its seed draws. Only the seeds
+  in the sign-off list are run there.
+* WRITE_COUNT and MESHLET_COUNT may be read at any edge of the access, so a
+  count that is wrong by exactly the change of a few cycles can pass a
+  read made while traffic runs. The exact check after the drain catches
+  it.
