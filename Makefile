@@ -5,6 +5,7 @@
 
 include flow/flow.mk
 -include flow/top.mk
+include tests/own.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
@@ -59,4 +60,5 @@ early-top: $(TOP_SYNTH)/tungsten_msb.v
 # Continuous integration
 # =============================================================================
 .PHONY: ci
-ci: mutants slice-ci check-cases early
+ci:
+	bash tests/ci.sh
