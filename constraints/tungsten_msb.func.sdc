@@ -71,17 +71,17 @@ set_output_delay {*}$pclk_outside -min 0    [get_ports {apb_prdata* apb_pready a
 # =============================================================================
 # Scan ports
 # =============================================================================
-# Chain 10 runs on pclk, every other chain on clk.
-set scan_clk_inputs  [delete_from_list [get_ports {scan_en scan_in*}] [get_ports {scan_in[10]}]]
-set scan_clk_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[10]}]]
+# Chain 12 runs on pclk, every other chain on clk.
+set scan_clk_inputs  [delete_from_list [get_ports {scan_en scan_in*}] [get_ports {scan_in[12]}]]
+set scan_clk_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[12]}]]
 set_input_delay  {*}$clk_outside  -max 476 $scan_clk_inputs
 set_input_delay  {*}$clk_outside  -min 0   $scan_clk_inputs
 set_output_delay {*}$clk_outside  -max 476 $scan_clk_outputs
 set_output_delay {*}$clk_outside  -min 0   $scan_clk_outputs
-set_input_delay  {*}$pclk_outside -max 476 [get_ports {scan_in[10]}]
-set_input_delay  {*}$pclk_outside -min 0   [get_ports {scan_in[10]}]
-set_output_delay {*}$pclk_outside -max 476 [get_ports {scan_out[10]}]
-set_output_delay {*}$pclk_outside -min 0   [get_ports {scan_out[10]}]
+set_input_delay  {*}$pclk_outside -max 476 [get_ports {scan_in[12]}]
+set_input_delay  {*}$pclk_outside -min 0   [get_ports {scan_in[12]}]
+set_output_delay {*}$pclk_outside -max 476 [get_ports {scan_out[12]}]
+set_output_delay {*}$pclk_outside -min 0   [get_ports {scan_out[12]}]
 
 # =============================================================================
 # Resets

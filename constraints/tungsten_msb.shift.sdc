@@ -47,8 +47,8 @@ set pclk_outside [at_mean_arrival pclk]
 # =============================================================================
 # Every port gets 4 ns on the clock of its logic. Chain 10 and APB run on
 # pclk, all else on clk.
-set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[10]}]
-set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_launch_enable scan_out[10]}]
+set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[12]}]
+set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_launch_enable scan_out[12]}]
 set clk_inputs   [delete_from_list [all_inputs] [concat $pclk_inputs [get_ports {clk pclk rst_n presetn}]]]
 set clk_outputs  [delete_from_list [all_outputs] $pclk_outputs]
 

@@ -57,12 +57,12 @@ Port                      Dir    Width   Clock  Function
 ``apb_pslverr``           out    1       pclk   APB error
 ``apb_launch_enable``     out    1       pclk   Copy of CTRL.ENABLE for the launcher
 ``scan_en``               in     1       ..     Scan shift enable, 0 in functional mode
-``scan_in``               in     35      ..     Scan chain inputs
-``scan_out``              out    35      ..     Scan chain outputs
+``scan_in``               in     37      ..     Scan chain inputs
+``scan_out``              out    37      ..     Scan chain outputs
 ========================  =====  ======  =====  ===========================================
 
-Scan chains 0 to 9 are on ``clk`` in the top, chain 10 is on ``pclk``, and
-chain 11 + 6s + c is chain c of slice s. Scan chains are stitched in the
+Scan chains 0 to 11 are on ``clk`` in the top, chain 12 is on ``pclk``, and
+chain 13 + 6s + c is chain c of slice s. Scan chains are stitched in the
 layout, so in the RTL ``scan_out`` is driven low and ``scan_in`` is unused.
 ``scan_en`` also holds every clock gate open and forces the SRAM enables off.
 
@@ -330,6 +330,9 @@ Release read against a queued write              Cannot meet on one word: a
 Descriptors on several ports in one cycle        All are allocated, one per
                                                  cycle. The slot each gets is
                                                  free and not visible.
+Two descriptors of one tag on two ports          One is allocated and the other
+                                                 is dropped and counted. Which
+                                                 one is free.
 Word arrives before its descriptor is allocated  Waits (section 3.5)
 APB read against a counter update                Either value (section 5)
 APB write to SLOT_SIZE while a workgroup starts  The slot size in use changes

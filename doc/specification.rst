@@ -217,7 +217,9 @@ The slices use ``clk`` alone.
 Each reset is synchronized by its own two-flop synchronizer, which asserts
 with the pin and releases on the clock. The logic uses the synchronized
 reset synchronously, because ASAP7 has no scan flop with an asynchronous
-reset. The four synchronizer flops are the only flops left out of scan.
+reset. Only the synchronizer flops with an asynchronous clear are left out
+of scan: the two stages of each reset synchronizer and of the two ``clk``
+synchronizers of ENABLE and of the counter request, eight flops in all.
 Every clock gate enable includes its domain's reset, so that the
 synchronous reset always sees clock edges, and the ingress gates open on
 ``wrN_valid``. ``wrN_ready``, ``pa_valid`` and ``apb_pready`` are gated by
@@ -227,8 +229,10 @@ reset is given in the Interface Specification, section 6.
 
 Full scan uses ``SDFH`` flops, swapped in after the floorplan and stitched
 by location after the first global placement. Each slice has 6 chains and
-the top has 10 chains on ``clk`` and 1 on ``pclk``. No chain holds more
-than 1,000 flops, and none ends on a synchronizer's first stage. Clock
+the top has 12 chains on ``clk`` and 1 on ``pclk``. The top holds about
+11,000 flops on ``clk``, so ten chains would each hold about 1,100 flops.
+Twelve chains keep each under 1,000 with room for growth. No chain ends on
+a synchronizer's first stage. Clock
 gates are ``msb_clock_gate`` around the ASAP7 ``ICG`` cell, with the test
 enable on ``scan_en``. The SRAM enables are forced off while ``scan_en`` is
 high.

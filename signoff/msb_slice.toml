@@ -27,6 +27,11 @@ sdc  = ["constraints/msb_slice.shift.sdc"]
 name  = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.sv"]
 
+# The top's macros stand only in the bench, which runs the whole top
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
 # =============================================================================
 # Scan
 # =============================================================================

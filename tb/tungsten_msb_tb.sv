@@ -73,8 +73,8 @@ module tungsten_msb_tb;
   logic               apb_launch_enable;
 
   logic               scan_en;
-  logic [34:0]        scan_in;
-  logic [34:0]        scan_out;
+  logic [36:0]        scan_in;
+  logic [36:0]        scan_out;
 
   tungsten_msb dut (
     .clk               (clk),

@@ -20,7 +20,7 @@ package msb_pkg;
   localparam int INDEX_BITS        = 7;
   localparam int ATTR_BITS         = 3;
   localparam int SCAN_CHAINS_SLICE = 6;
-  localparam int SCAN_CHAINS_TOP   = 11;
+  localparam int SCAN_CHAINS_TOP   = 13;
   localparam int SCAN_PORTS_TOP    = SCAN_CHAINS_TOP + SLICES * SCAN_CHAINS_SLICE;
 
   // Write kinds

@@ -58,7 +58,7 @@ module tungsten_msb_reset_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_launch_enable;
-  logic [34:0]  scan_out;
+  logic [36:0]  scan_out;
 
   tungsten_msb dut (
     .clk               (clk),
@@ -111,7 +111,7 @@ module tungsten_msb_reset_tb;
     .apb_pslverr       (apb_pslverr),
     .apb_launch_enable (apb_launch_enable),
     .scan_en           (1'b0),
-    .scan_in           (35'd0),
+    .scan_in           ('0),
     .scan_out          (scan_out)
   );
 
