@@ -2,6 +2,7 @@
 # floorplan.tcl : top outline, slice row, macros, rows and pins
 # -----------------------------------------------------------------------------
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/report.tcl
 
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -36,9 +37,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set slices [lsort -command {apply {{a b} {
-  string compare -dictionary [$a getName] [$b getName]
-}}} $slices]
+set slices [lmap name [lsort -dictionary [lmap inst $slices { $inst getName }]] { $block findInst $name }]
 if {[llength $slices] != 4 || [llength $macros] != [llength $east_macros]} {
   utl::error FLW 1 "expected 4 slices and [llength $east_macros] macros, found [llength $slices] and [llength $macros]"
 }
@@ -51,7 +50,7 @@ set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
 # =============================================================================
 # Band track count
 # =============================================================================
-# A slice net crosses cut k (between u_slice<k-1> and u_slice<k>) when its
+# A slice net crosses cut k, between u_slice<k-1> and u_slice<k>, when its
 # top end lies west of the cut and it reaches a slice east of it, or the
 # other way round. Broadcast buses reach every slice and cross every cut.
 proc port_side {port} {
@@ -64,6 +63,7 @@ proc port_side {port} {
   return ""
 }
 
+# Slice nets at each cut
 set cut_nets [dict create 1 0 2 0 3 0]
 set unassigned {}
 foreach net [$block getNets] {
@@ -79,7 +79,7 @@ foreach net [$block getNets] {
       continue
     }
     lappend reached $index
-    set port [[$iterm getMTerm] getName]
+    set port [regsub {\[\d+\]$} [[$iterm getMTerm] getName] ""]
     set side [port_side $port]
     if {$side eq ""} {
       lappend unassigned $port
@@ -101,6 +101,7 @@ foreach net [$block getNets] {
 set unassigned [lsort -unique $unassigned]
 puts "slice ports left out of the count: $unassigned"
 
+# Busiest cut
 set busiest_cut 1
 dict for {cut count} $cut_nets {
   puts [format "cut %d (u_slice%d | u_slice%d): %d slice nets" $cut [expr {$cut - 1}] $cut $count]
@@ -110,18 +111,204 @@ dict for {cut count} $cut_nets {
 }
 set band_nets [dict get $cut_nets $busiest_cut]
 
-# Tracks per micron of the band layers. The M6 straps of the grid block
-# their own width, their spacing and one track on each side.
-set tracks_per_um 0.0
-foreach name $band_layers {
-  set layer [$tech findLayer $name]
-  set pitch [microns [$layer getPitch]]
-  set tracks [expr {1.0 / $pitch}]
-  if {$name eq "M6"} {
-    set blocked [expr {2 * [dict get $strap_m6 width] + [dict get $strap_m6 spacing] + 2 * $pitch}]
-    set tracks [expr {$tracks * (1.0 - $blocked / [dict get $strap_m6 pitch])}]
+# The top's own nets cross the band too, so the most nets at one cut of
+# the first placement stand in when they are more.
+set band_nets [expr {max($band_nets, $band_placed_nets)}]
+set tracks_per_um [band_tracks_per_um]
+set band_height [expr {$band_nets / ($band_track_share * $tracks_per_um)}]
+puts [format "band: %d nets, %.2f tracks per um, %.1f usable, %.2f um" \
+  $band_nets $tracks_per_um [expr {$band_track_share * $tracks_per_um}] $band_height]
+
+# =============================================================================
+# Outline
+# =============================================================================
+# Row grid
+foreach lib [[ord::get_db] getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} {
+    break
   }
-  puts [format "band layer %s: pitch %.3f um, %.2f tracks per um" $name $pitch $tracks]
-  set tracks_per_um [expr {$tracks_per_um + $tracks}]
 }
-set row_height [microns [[[$block getRows] ne "" ? [lindex [$block getRows] 0] : ""] getHeight]]
+set row_height [microns [$site_object getHeight]]
+set site_width [microns [$site_object getWidth]]
+
+# Height from the south gap, the slice row and the band, width from 2:1
+set core_height [snap_up [expr {$slice_south_gap + $slice_height + $band_height}] $row_height]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_width   [expr {$aspect_ratio * $die_height}]
+set core_width  [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
+
+# Core and die
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+# =============================================================================
+# Slice row
+# =============================================================================
+# The channel is rounded up so that each copy keeps to the slice grid
+set slice_pitch   [snap_up [expr {$slice_width + $slice_channel}] $slice_grid]
+set channel_width [expr {$slice_pitch - $slice_width}]
+set row_width     [expr {3 * $slice_pitch + $slice_width}]
+set row_lx        [snap_down [expr {$core_lx + ($core_width - $row_width) / 2}] $slice_grid]
+set row_ly        [expr {$core_ly + $slice_south_gap}]
+if {$channel_width > 12.0} {
+  utl::error FLW 2 [format "channel of %.3f um is over 12 um" $channel_width]
+}
+
+# Copies in R0, u_slice0 at the west
+set index 0
+foreach inst $slices {
+  set x [expr {$row_lx + $index * $slice_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $row_ly] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  incr index
+}
+set row_ux [expr {$row_lx + $row_width}]
+
+# Outline figures
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "slices: %.3f x %.3f um at pitch %.3f um, channel %.3f um, row %.3f to %.3f um" \
+  $slice_width $slice_height $slice_pitch $channel_width $row_lx $row_ux]
+puts [format "columns: west %.3f um, east %.3f um" [expr {$row_lx - $core_lx}] [expr {$core_ux - $row_ux}]]
+
+# =============================================================================
+# East macros
+# =============================================================================
+# Both stand in R0 at the north end of the east edge, pins facing the band
+set macro_x [snap_down [expr {$core_ux - $macro_width}] $macro_grid]
+set macro_y [snap_down [expr {$core_uy - $macro_height}] $macro_grid]
+foreach name $east_macros {
+  place_macro -macro_name $name -location [list $macro_x $macro_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  set macro_y [snap_down [expr {$macro_y - $macro_height - $macro_gap}] $macro_grid]
+}
+set macro_stack_ly [expr {$macro_y + $macro_height + $macro_gap}]
+
+# =============================================================================
+# Rows and taps
+# =============================================================================
+# Rows stop a halo short of every slice and macro. Pieces too short for a
+# tap are dropped, which clears the channels of rows.
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $slice_halo \
+  -halo_width_y $slice_halo \
+  -row_min_width $row_min_width
+
+# =============================================================================
+# Pins
+# =============================================================================
+# Port lists
+proc bus_bits {pattern} {
+  lsort -dictionary [lmap port [get_ports -quiet $pattern] { get_full_name $port }]
+}
+
+# Even spread along one edge, first port at the low end
+proc spread_pins {ports edge low high layers} {
+  global die_width die_height
+  set count [llength $ports]
+  set step  [expr {($high - $low) / max(1, $count - 1)}]
+  set index 0
+  foreach port $ports {
+    set layer    [lindex $layers [expr {$index % [llength $layers]}]]
+    set position [expr {$count == 1 ? ($low + $high) / 2 : $low + $index * $step}]
+    switch $edge {
+      west  { set location [list 0 $position] }
+      east  { set location [list $die_width $position] }
+      south { set location [list $position 0] }
+      north { set location [list $position $die_height] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set placed {}
+
+# Shader write ports, wr0 at the north
+set west_ports {}
+foreach port {0 1 2 3} {
+  foreach field {valid ready kind tag index attr data} {
+    lappend west_ports {*}[bus_bits wr${port}_$field]
+  }
+}
+spread_pins [lreverse $west_ports] west [expr {$core_ly + $pin_edge_margin}] [expr {$core_uy - $pin_edge_margin}] $west_pin_layers
+lappend placed {*}$west_ports
+
+# Primitive assembly port below the macros
+set east_ports {}
+foreach field {valid ready first last tag keep header data} {
+  lappend east_ports {*}[bus_bits pa_$field]
+}
+spread_pins [lreverse $east_ports] east [expr {$core_ly + $pin_edge_margin}] [expr {$macro_stack_ly - $slice_halo}] $east_pin_layers
+lappend placed {*}$east_ports
+
+# APB and clocks, centred on the north edge
+set north_ports [concat \
+  [bus_bits apb_psel] [bus_bits apb_penable] [bus_bits apb_pwrite] [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
+  pclk presetn clk rst_n \
+  [bus_bits apb_prdata*] [bus_bits apb_pready] [bus_bits apb_pslverr] [bus_bits apb_launch_enable]]
+set north_span [expr {[llength $north_ports] - 1.0}]
+set middle     [expr {$die_width / 2}]
+spread_pins $north_ports north [expr {$middle - $north_span / 2}] [expr {$middle + $north_span / 2}] $north_pin_layers
+lappend placed {*}$north_ports
+
+# Slice chains, each pin straight below its slice pin
+foreach inst $slices {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+      continue
+    }
+    set box  [$iterm getBBox]
+    set x    [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    place_pin -pin_name [$port getName] -layer [lindex $south_pin_layers end] -location [list $x 0] -force_to_die_boundary
+    lappend placed [$port getName]
+  }
+}
+
+# Top chains two to a gap, west to east over the west column, the three
+# channels and the east column. The pclk chain and scan_en share the middle
+# channel.
+set gaps [list [list $core_lx [expr {$row_lx - $slice_halo}]]]
+for {set index 1} {$index < 4} {incr index} {
+  set gap_lx [expr {$row_lx + $index * $slice_pitch - $channel_width}]
+  lappend gaps [list $gap_lx [expr {$gap_lx + $channel_width}]]
+}
+lappend gaps [list [expr {$row_ux + $slice_halo}] $core_ux]
+
+set gap_ports {}
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  dict lappend gap_ports [expr {$chain * [llength $gaps] / $scan_chains_clk}] "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+dict lappend gap_ports 2 "scan_in\[$scan_chain_pclk\]" "scan_out\[$scan_chain_pclk\]" scan_en
+dict for {gap ports} $gap_ports {
+  lassign [lindex $gaps $gap] gap_lx gap_ux
+  set centre [expr {($gap_lx + $gap_ux) / 2}]
+  set span   [expr {0.5 * ([llength $ports] - 1)}]
+  spread_pins $ports south [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] $south_pin_layers
+  lappend placed {*}$ports
+}
+
+# Every port placed
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] ni $placed} {
+    utl::error FLW 3 "port [get_full_name $port] has no place in the pin plan"
+  }
+}
+puts "pins: [llength $west_ports] west, [llength $east_ports] east, [llength $north_ports] north,\
+  [expr {[llength $placed] - [llength $west_ports] - [llength $east_ports] - [llength $north_ports]}] south"
+
+# =============================================================================
+# Result
+# =============================================================================
+write_db $out/1_floorplan.odb

@@ -5,35 +5,38 @@
 # =============================================================================
 # Libraries
 # =============================================================================
-set vt_flavors         {LVT SLVT}
-set macro_master       fakeram7_128x64
-set slice_master       msb_slice
-set site               asap7sc7p5t
-set tap_master         TAPCELL_ASAP7_75t_L
+set vt_flavors            {LVT SLVT}
+set macro_master          fakeram7_128x64
+set slice_master          msb_slice
+set site                  asap7sc7p5t
+set tap_master            TAPCELL_ASAP7_75t_L
 
 # =============================================================================
 # Floorplan
 # =============================================================================
-set aspect_ratio       2.0
-set core_margin        1.08
-set slice_channel      6.48
-set slice_south_gap    2.16
-set slice_halo         2.16
-set macro_halo         2.16
-set row_min_width      14.0
-set tap_distance       25
+set aspect_ratio          2.0
+set core_margin           1.08
+set slice_channel         6.48
+set slice_halo            2.16
+set macro_gap             0.48
+set row_min_width         14.0
+set tap_distance          25
+
+# The strip under the slices keeps four rows below the halo for the
+# buffers of their scan_en pins.
+set slice_south_gap       3.24
 
 # Slice corners sit on a common multiple of the site and of the M3 and M5
 # pitches, so every copy's pins fall on the top's own tracks.
-set slice_grid         0.432
-set macro_grid         0.048
+set slice_grid            0.432
+set macro_grid            0.048
 
-# Band sizing: nets at the cut between u_slice1 and u_slice2, on the share
-# of the M4 and M6 tracks given to them
-set band_layers        {M4 M6}
-set band_track_share   0.60
+# Band sizing
+set band_layers           {M4 M6}
+set band_track_share      0.60
+set band_placed_nets      1434
 
-# Ends of the slice buses at the top, west or east of every cut
+# Top ends of the slice buses
 set slice_port_sides {
   wr*_valid  west
   wr*_bank   west
@@ -48,49 +51,50 @@ set slice_port_sides {
   ack_*      east
 }
 
-# Units of the band's east end, north to south at the east edge
-set east_macros        {u_release_table.u_macro u_descriptor_memory.u_macro}
+# East macros, north to south against the east edge
+set east_macros           {u_release_table.u_macro u_descriptor_memory.u_macro}
 
 # =============================================================================
 # Pins
 # =============================================================================
-set west_pin_layers    {M4 M6}
-set east_pin_layers    {M4 M6}
-set north_pin_layers   {M5 M3}
-set south_pin_layers   {M5 M3}
-set pin_edge_margin    4.0
+set west_pin_layers       {M4}
+set east_pin_layers       {M4}
+set north_pin_layers      {M3}
+set south_pin_layers      {M3}
+set pin_edge_margin       4.0
 
 # =============================================================================
 # Power grid
 # =============================================================================
-set rail_width         0.018
-set strap_m5           {width 0.120 spacing 0.072 pitch 10.8 offset 2.0}
-set strap_m6           {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-set strap_m7           {width 0.544 spacing 0.160 pitch 10.8 offset 4.0}
-set strap_m8           {width 1.600 spacing 0.400 pitch 21.6 offset 6.0}
-set strap_m9           {width 1.600 spacing 0.400 pitch 21.6 offset 6.0}
-set cut_pitch_m6_m7    0.078
-set cut_pitch_m8_m9    0.114
-set supply_pin_layer   M9
+set rail_width            0.018
+set strap_m5              {width 0.120 spacing 0.072 pitch 10.8 offset 2.0}
+set strap_m6              {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set strap_m7              {width 0.544 spacing 0.160 pitch 10.8 offset 4.0}
+set strap_m8              {width 1.600 spacing 1.000 pitch 21.6 offset 6.0}
+set strap_m9              {width 1.600 spacing 1.000 pitch 21.6 offset 6.0}
+set cut_pitch_m6_m7       0.078
+set cut_pitch_m8_m9       0.114
+set supply_pin_layer      M9
 
 # =============================================================================
 # Scan
 # =============================================================================
-set scan_chains_clk    10
-set scan_chain_pclk    10
-set scan_chain_limit   1000
-set scan_en_leaf_fanout 24
-set scan_en_buffer     BUFx4_ASAP7_75t_L
-set sync_first_stage   *sync_stage1*
+set scan_chains_clk       12
+set scan_chain_pclk       12
+set scan_chain_limit      1000
+set scan_en_leaf_fanout   24
+set scan_en_buffer        BUFx4_ASAP7_75t_L
+set scan_en_trunk_fanout  8
+set scan_en_trunk_buffer  BUFx12f_ASAP7_75t_L
+set sync_first_stage      *sync_stage1*
 
 # =============================================================================
 # Placement
 # =============================================================================
-set place_density      0.60
+set place_density         0.60
 
 # =============================================================================
 # Routing
 # =============================================================================
-set signal_layers      M2-M7
-set clock_layers       M4-M7
-set top_routing_layer  M7
+set signal_layers         M2-M7
+set clock_layers          M4-M7
