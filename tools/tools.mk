@@ -32,6 +32,9 @@ EQUIV_RUN      = python3 $(TOOLS_DIR)/equiv.py
 
 SIM_RUN        = $(SIM) sim
 
+# Simulation of one file list, whose last module is the top
+SIM_FILELIST   = $(SIM_RUN) -f
+
 # Layout streams come from KLayout in batch mode
 KLAYOUT       ?= klayout
 STREAM_RUN     = $(KLAYOUT) -zz -r
