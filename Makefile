@@ -23,7 +23,7 @@ model:
 	$(MAKE) --no-print-directory model-study
 
 model-study:
-	python3 model/msb_model.py --study
+	for depth in 2 3 4 5 6; do python3 model/msb_model.py --depth $$depth --meshlets 40 || exit 1; done
 
 # =============================================================================
 # Function
@@ -42,7 +42,7 @@ mutants:
 	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_mutants
 
 latency:
-	bash tb/latency/run.sh
+	$(SIM_FILELIST) tb/latency/latency.f
 
 # =============================================================================
 # Early constraint checks

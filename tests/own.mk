@@ -10,7 +10,7 @@ OWN_CPUS  ?= 0-3
 
 # The simulator sizes its thread pool from the CPUs that it may use, so the
 # CPU list is what holds every run to four threads.
-OWN_SIM    = taskset -c $(OWN_CPUS) $(SIM_RUN)
+OWN_SIM    = taskset -c $(OWN_CPUS) $(SIM_FILELIST)
 OWN_TIMER  = taskset -c $(OWN_CPUS) $(OPENROAD) -exit -no_init -no_splash -threads 2
 
 OWN_MODELS       := sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv sim/models/fakeram7_128x64.sv
@@ -43,7 +43,7 @@ scan-shift-slice:
 scan-shift-top:
 	@mkdir -p $(OWN_DIR)/scan_top
 	$(call cell_models,$(OWN_DIR)/scan_top/cells.v,$(TOP_SCAN_NETLIST) $(TOP_SCAN_BLOCK))
-	$(call scan_shift,$(TOP_SCAN_NETLIST) $(TOP_SCAN_BLOCK),tungsten_msb,clk pclk,rst_n presetn,35,$(OWN_MODELS),$(OWN_DIR)/scan_top)
+	$(call scan_shift,$(TOP_SCAN_NETLIST) $(TOP_SCAN_BLOCK),tungsten_msb,clk pclk,rst_n presetn,37,$(OWN_MODELS),$(OWN_DIR)/scan_top)
 
 # =============================================================================
 # Four-state reset

@@ -25,7 +25,7 @@ def parse_arguments():
 
 
 def run(arguments, file_list, extra, log, finished):
-    command = shlex.split(arguments.sim) + ["-f", str(file_list), f"+test={arguments.test}",
+    command = shlex.split(arguments.sim) + [str(file_list), f"+test={arguments.test}",
                                             f"+seed={arguments.seed}"] + extra
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,

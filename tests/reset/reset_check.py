@@ -24,7 +24,7 @@ def parse_arguments():
 
 def run_scenario(arguments, file_list, scenario):
     log = Path(arguments.work) / f"{scenario}.log"
-    command = shlex.split(arguments.sim) + ["-f", str(file_list), f"+scenario={scenario}"]
+    command = shlex.split(arguments.sim) + [str(file_list), f"+scenario={scenario}"]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=arguments.timeout)

@@ -339,7 +339,7 @@ def run_bench(arguments, work, setup, netlists):
     file_list = work / "sources.f"
     file_list.write_text("\n".join(list(arguments.models) + list(netlists) +
                                    [str(setup), arguments.bench]) + "\n")
-    command = shlex.split(arguments.sim) + ["-f", str(file_list)]
+    command = shlex.split(arguments.sim) + [str(file_list)]
     log = work / "shift.log"
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
