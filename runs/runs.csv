@@ -30,3 +30,5 @@ R3,msb_slice,depth 6 RTL,6,final (hold misses only on routes),0,0,39.2,5.2,0,0,2
 R4,msb_slice,depth 6 RTL,6,final (setup margin 20 ps; sign-off PASS),0,0,57.0,4.9,0,0,2798.6,14071,0.551,slice_routed.rst
 R5,msb_slice,depth 6 RTL,6,final (scan_en case analysis; sign-off PASS),0,0,169.4,2.2,0,0,2830.2,14438,0.553,slice_routed.rst
 R6,msb_slice,depth 6 RTL,6,final (hold margin 9 ps; sign-off PASS),0,0,168.4,5.6,0,0,2858.1,14919,0.555,slice_routed.rst
+T1,tungsten_msb,top RTL with 12 clk chains,6,global placement,-99.9,-171.9,-99.9,19.2,-,-,6802.7,35385,0.529,top_first_placement.rst
+T2,tungsten_msb,top RTL with 12 clk chains,6,detailed placement,0,0,72.9,18.9,-,-,7016.4,37382,0.531,top_first_placement.rst
