@@ -26,7 +26,7 @@ over the core. The scan swap replaces each ``DFFHQNx1`` (0.2916 um2) by an
   rounded up to whole rows of 0.27 um
 
 The die adds a margin of 1.08 um on each side for the pins. The figures at
-the committed queue depth and at the deepest candidate are given below.
+depth 4, where the first slice was built, and at depth 6, the committed depth, are given below.
 Cell figures are from synthesis at the slow corner.
 
 =======================  ===============  ===============

@@ -100,7 +100,7 @@ proc drive_group {group level} {
   set y  [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   set name   "scan_en_l${level}_$buffer_count"
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $net
   foreach entry $group {
     [lindex $entry 0] connect $net

@@ -202,7 +202,7 @@ proc split_group {group limit} {
 proc drive_group {group name master x y} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $net
   foreach entry $group {
     [lindex $entry 0] connect $net
