@@ -6,6 +6,7 @@
 include flow/flow.mk
 -include flow/top.mk
 include tests/own.mk
+-include tests/flat.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
@@ -55,6 +56,36 @@ early-slice: $(SLICE_DIR)/5_detail_place.checked
 
 early-top: $(TOP_SYNTH)/tungsten_msb.v
 	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/tungsten_msb.v --out $(SIGNOFF_OUT)/top_early
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+HANDOFF_DIR    := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: slice-gds top-gds
+	@mkdir -p $(HANDOFF_DIR)/msb_slice $(HANDOFF_DIR)/tungsten_msb
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/views/* $(HANDOFF_DIR)/msb_slice/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/* $(HANDOFF_DIR)/tungsten_msb/
+	cp constraints/*.sdc $(HANDOFF_DIR)/tungsten_msb/
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, the slice first, then the project's own checks. Every step runs,
+# and the target fails at the end if one did.
+OWN_CHECKS     := scan-shift-slice scan-shift-top reset-x idle-power flat-timing latency check-shape
+
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Continuous integration
