@@ -242,11 +242,26 @@ full-load standard-cell power. Every unit has a gate opened by its own
 registered activity one cycle ahead, and data registers are gated by their
 load enables.
 
-7 Floorplan and Budgets
-=======================
+7 Size, Floorplan and Budgets
+=============================
 
-The floorplan, the band's track count, the slice outline and the port
-budgets are derived in the Floorplan and Budgets document.
+The requirements estimated about 22,000 instances per slice and 14,000 of
+the top's own. The reference model meets the 210-cycle rate at every queue
+depth from 2 to 6, so the depth was set to 6, the one nearest the planned
+slice size. The measured sizes after synthesis at the slow corner replace
+the estimates and are given below.
+
+=====================  ============  ======  ==============================
+Level                  Instances     Flops   Largest part
+=====================  ============  ======  ==============================
+``msb_slice``          10,875        4,770   Bank queues, 6 x 140 bits each
+``tungsten_msb`` own   about 31,000  11,016  Output FIFO, 7 x 589 bits
+=====================  ============  ======  ==============================
+
+Nothing was padded or cut to meet the estimates. The slice and top
+outlines, the utilization and the scan chain lengths are derived from the
+measured sizes in the Floorplan and Budgets document and the Top Floorplan
+document, together with the band's track count and the port budgets.
 
 8 Verification
 ==============
