@@ -15,9 +15,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # =============================================================================
 # Mode
 # =============================================================================
-# Functional mode holds scan_en low. The scan enables, the test enables of the
-# clock gates and the forced macro disables are then static, so they are not
-# timed at speed here. The shift mode times them at 10 ns.
+# Functional mode holds scan_en low, and shift mode holds it high. The scan
+# enables, the test enables of the clock gates and the forced macro disables
+# are therefore static in both modes. The tester holds scan_en stable for a
+# whole 10 ns shift cycle on each side of a capture.
 set_case_analysis 0 [get_ports scan_en]
 
 # =============================================================================
