@@ -9,7 +9,7 @@ include tests/own.mk
 -include tests/flat.mk
 
 SIGNOFF        ?= signoff
-SIGNOFF_JOBS   ?= 8
+SIGNOFF_JOBS   ?= $(shell nproc)
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 .DEFAULT_GOAL  := ci
@@ -33,14 +33,12 @@ model-study:
 bench: bench-top bench-slice
 
 bench-top:
-	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_bench
 
 bench-slice:
-	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/slice_bench
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
 
-mutants:
-	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_mutants
-	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_mutants
+mutants: bench-top bench-slice
 
 latency:
 	$(SIM_FILELIST) tb/latency/latency.f

@@ -89,12 +89,20 @@ Specification, and DR and SR numbers to the Design Review.
      - Traffic at 12, 16, 4, 64, 20 and again 12 units, each with a
        workgroup whose TOTAL equals the slot size and one a word larger
        (at 64 units, the largest legal TOTAL of 2,176 words).
-       ``pa_ready`` is held low until the launch window is full.
+       ``pa_ready`` is held low until the launch window is full. Then a
+       slot sweep at 4 to 10 and 32 units, in which each round fills the
+       window with one shape, adds one write past every bound that the
+       shape leaves room for, and only then raises ``pa_ready``. At 4
+       units the seven shapes of section 4 and a full slot are used, at 5
+       to 10 units a full slot, three quarters of a slot and two of the
+       seven shapes. Last, four rounds of bank pressure at 32 units
+       (section 4).
      - SLOTS and UNITS_IN_USE in STATUS at each size, the window filled to
        exactly SLOTS. SLOT_SIZE writes while enabled, while enabled and
        busy, while disabled and busy, and of 0, 3, 65 and 127 complete
-       with ``pslverr`` and leave the register unchanged.
-     - 3.5, 5, DR4
+       with ``pslverr`` and leave the register unchanged. Every write past
+       a bound is dropped, and every slot returns each shape intact.
+     - 3.3, 3.5, 5, 7, DR4
    * - ``test=dr1``
      - 200 workgroups in which each descriptor follows the words of the
        previous workgroup on its own port while its words go to the other
@@ -153,10 +161,15 @@ Specification, and DR and SR numbers to the Design Review.
    * - ``test=zero``
      - 20 workgroups with TOTAL = 0 in a row with 5 slots and ``pa_ready``
        high, 20 more with random ``pa_ready``, then 40 alternating with
-       small workgroups.
+       small workgroups. Then 240 workgroups at 4 units, one in three with
+       TOTAL = 0 and the others of 2 to 10 words, with each descriptor on
+       the next port in turn and ``pa_ready`` in bursts, so that
+       descriptors are taken back to back while one-beat meshlets are
+       released.
      - One beat each with first = last = 1, keep = 0 and its header. All
-       80 launched, so the window kept moving.
-     - 4, SR1
+       80 launched at 5 slots and all 320 in total, so the window kept
+       moving.
+     - 4, 7, SR1
    * - ``test=disable``
      - Two workgroups, a reference meshlet A in the reference placement,
        then B's descriptor behind A's words on port 0 with B's words on
@@ -242,6 +255,10 @@ design to.
        kept or dropped as the run intended.
      - ``bench fault`` with the write
      - 3.4
+   * - At the end of the run, at most half of the kept words compared at
+       the PA port are 0.
+     - ``bench fault`` with both counts
+     - 3.3
 
 The Reference and Murphi Models document lists counterexamples that each
 need a testbench case. They are covered as below.
@@ -292,6 +309,41 @@ STATUS              UNITS_IN_USE and SLOTS exact, ENABLED = 1 (these reads
 
 Once the block has drained (launcher idle, no workgroup allocated, then 64
 more cycles) every counter and STATUS must equal the model exactly.
+
+The slot sweep fills the whole window with workgroups of one shape, so
+every slot holds that shape whatever slot each workgroup is given. The
+seven shapes are listed below. Taken together, their counts set and clear
+every bit of the four count fields, and each fits a slot of 4 units.
+
+=====  ====  ====  ====  ====  =======
+Shape  VC    VA    PC    PA    TOTAL
+=====  ====  ====  ====  ====  =======
+1      127   1     64    1     255
+2      128   1     127   0     255
+3      16    8     64    1     256
+4      16    7     8     7     176
+5      8     6     16    8     192
+6      0     5     128   0     128
+7      3     2     85    1     176
+=====  ====  ====  ====  ====  =======
+
+The writes past a bound are one vertex word at v = VC, one at a = VA, one
+index word and one primitive attribute at p = PC, and one primitive
+attribute at a = PA, each left out where the field is at its maximum. They
+are presented once the descriptor is allocated and are taken before any
+workgroup of the round retires.
+
+Bank pressure fills the write queues of the slices while they are read.
+At 32 units both slots start at a multiple of 2,048 words, so the words of
+one bank class of a workgroup share one bank in every slice. A workgroup of
+2,048 words is released while the words of one bank class of a second
+workgroup go in at the full port rate, the four words of one group in each
+cycle, with each port turning through the four slices. The release reads
+each bank in about one cycle in four and holds its queue head, while
+writes keep arriving. The four rounds take the four bank classes. The words are chosen
+with ``hash_bank`` and ``hash_slice`` of the design's package, which only
+shape the stimulus and set no expected value. The run prints the port
+stall cycles of each round (132 to 142 at seed 1).
 
 Test writes meant to be dropped are chosen so that the outcome cannot
 depend on when the block checks them. A word sent outside the window gets
@@ -398,34 +450,42 @@ both before a change lands.
 =========
 
 Every run passed in both simulators on the RTL of this revision, with the
-twelve plusargs entries below and ``+period_ns=0.952``. The seeded runs
-also passed with seeds 2 to 9 in Verilator and 2 to 6 in the four-state
-simulator. From random initial values (three seeds each) the testbench's
-checks passed in all twelve runs in Verilator, but two assertions of the
-slice RTL fire at time 0, before reset, and stop such a run unless it is
-told to continue. The times are wall-clock seconds on the project's
-machine, for the run alone in Verilator and for compiling and running in
-the four-state simulator. The Verilator build takes about 1.5 minutes.
+twelve plusargs entries below and ``+period_ns=0.952``. Run
+``test=random`` also passed with seeds 2 to 9 in Verilator and 2 to 6 in
+the four-state simulator. The times are wall-clock seconds on the
+project's machine, for the run alone in Verilator and for compiling and
+running in the four-state simulator. The Verilator build takes about 3
+minutes. The figures are from Verilator. The four-state simulator draws
+other random values, so its seeded figures differ (slot size 14 units in
+``test=random``).
 
 =========================  =========  ===========  ===============================
 Run                        Verilator  Four-state   Figures
 =========================  =========  ===========  ===============================
-``test=workload``          0.16       1.26         ``meshlet_cycles`` 195
-``test=random``            0.21       1.32         slot size 11 units at seed 1
-``test=slots``             0.14       0.81
-``test=dr1``               0.25       1.05         24 stalled descriptors, 50 early
-``test=reset_clk``         0.08       0.46
-``test=reset_pclk``        0.10       0.55
-``test=apb``               0.09       0.28         at most 3 wait states
-``test=violations``        0.04       0.20
-``test=zero``              0.04       0.21
-``test=disable``           0.04       0.31
-``test=bound``             0.03       0.23         first beat 15 cycles
-``test=idle``              0.11       0.63         idle window 3013 to 5869 ns
-Total                      1.29       7.31
+``test=workload``          0.15       0.78         ``meshlet_cycles`` 195
+``test=random``            0.17       0.91         slot size 11 units at seed 1
+``test=slots``             1.52       1.22         132 to 142 stall cycles under
+                                                   bank pressure
+``test=dr1``               0.29       0.95         29 stalled descriptors, 50 early
+``test=reset_clk``         0.07       0.36
+``test=reset_pclk``        0.20       0.44
+``test=apb``               0.09       0.21         at most 3 wait states
+``test=violations``        0.03       0.19
+``test=zero``              0.04       0.18
+``test=disable``           0.03       0.17
+``test=bound``             0.02       0.16         first beat 15 cycles
+``test=idle``              0.10       0.35         idle window 3013 to 5869 ns
+Total                      2.71       5.92
 =========================  =========  ===========  ===============================
 
 The latency test gives 5 cycles on all 773 beats in both simulators.
+
+In Verilator 5.046 a function call written inside the argument list of
+``new()`` is passed as 0. Earlier revisions of the testbench built every
+attribute word that way, so in Verilator every word was 0 and the word
+checks compared zeros. The stimulus now evaluates such arguments into
+locals first, and the check on zero words in section 3 fails any run in
+which more than half of the kept words are 0.
 
 Each check was shown to fail on a bad input before it was trusted. A
 wrapper around the design, kept outside the repository, altered one port
@@ -440,10 +500,109 @@ beat held back 8 cycles, a spurious beat and a throttled write port. Each
 of the 29 cases failed the run meant to catch it, and the unaltered design
 passed. The lower bound of 11 cycles, the same-edge descriptor case and
 the check that no word is released before its write were shown to fail by
-changing a copy of the testbench instead.
+changing a copy of the testbench instead. The check on zero words failed
+every run of a copy that builds words as before (all 21,392 kept words of
+``test=workload`` were 0). The bank pressure rounds fail with a hang on a
+copy of the bank queue whose full flag is held at 0 and whose assertions
+are removed, while every other run passes on that copy. The slot sweep and
+the back-to-back descriptors of ``test=zero`` each caught mutants that the
+earlier runs missed (section 9).
 
-9 Limits
-========
+9 Mutants and Coverage
+======================
+
+The sign-off command's coverage and mutant checks were run on both levels
+with the twelve runs. The slice is tested where it stands in the top, so
+its figures come from the same runs. Draw 1 is the sign-off draw, and
+draw 2 (``--seed 2``) shows that the runs are not tuned to one draw. The
+bars are 26 of 30 mutants over all modules, 14 of 20 in control logic, and
+90% of lines and of branches. The results are listed below. No coverage
+exclusion is needed.
+
+================  ====  ========  ========  =====  ========
+Level             Draw  All       Control   Lines  Branches
+================  ====  ========  ========  =====  ========
+``tungsten_msb``  1     27 of 30  19 of 20  100%   100%
+``tungsten_msb``  2     30 of 30  19 of 20  100%   100%
+``msb_slice``     1     30 of 30  16 of 20  100%   100%
+``msb_slice``     2     30 of 30  15 of 20  100%   100%
+================  ====  ========  ========  =====  ========
+
+The first runs of this revision left the survivors below, which the
+testbench changes of this revision now catch.
+
+================  ====  ======  ===================================  ==========================
+Level             Draw  Mutant  Change                               Answered by
+================  ====  ======  ===================================  ==========================
+``tungsten_msb``  1     21      Bit 10 of slot 9's primitive         Slot sweep at 5 and 6
+                                attribute address stuck at 0         units
+``tungsten_msb``  1     23      Bit 2 of slot 8's VA stuck at 0      Slot sweep at 4 units
+``tungsten_msb``  1     27      Bit 44 of lane 3 of the return       Random attribute words
+                                register stuck at 0
+``tungsten_msb``  2     102     Commit stage's word offset loaded    Back-to-back descriptors in
+                                while the commit waits for a         ``test=zero``
+                                header read
+``msb_slice``     1     4       Row bit 5 of one SRAM stuck at 1     Random attribute words
+``msb_slice``     1     27      Bit 63 of bank 2's queue input       Random attribute words
+                                stuck at 0
+================  ====  ======  ===================================  ==========================
+
+Each remaining survivor was traced to the behaviour it changes. None
+changes an output that the Interface Specification defines, so no test at
+the ports can catch it. They are listed below.
+
+================  ====  ======  ===================================  ===================================
+Level             Draw  Mutant  Change                               Why no test catches it
+================  ====  ======  ===================================  ===================================
+``tungsten_msb``  1     10      Test pin of the clock gate of bank   The gate stays open. The bank's
+                                2 in slice 0 inverted                flops hold their values in every
+                                                                     cycle in which it would close, so
+                                                                     only power changes.
+``tungsten_msb``  1     19      ``issue_valid`` stuck at 1 in        ``issue_last`` is set only together
+                                ``issue_valid & issue_last``         with ``issue_valid``, so the
+                                                                     mutant is equivalent.
+``tungsten_msb``  1     22      Bit 2 of slot 13's base stuck at 1   Slot 13 exists only at 4 units,
+                                                                     where its base of 52 units has
+                                                                     bit 2 set.
+``tungsten_msb``  1     102     Return header loaded on every beat   ``pa_header`` is defined only on
+                                                                     first beats (section 4).
+``tungsten_msb``  2     110     Current and next flags dropped from  Both flags are set only for an
+                                the release engine's busy term       allocated tag, whose valid flop
+                                                                     already holds EMPTY at 0.
+``msb_slice``     1     93      Bank 2's clock gate held open        Power only, as mutant 10 of the
+                                                                     top.
+``msb_slice``     1     94      Reset dropped from bank 2's clock    A bank whose gate is closed is
+                                gate enable                          idle, and an idle bank acts as a
+                                                                     reset one. Only a power-up state
+                                                                     that no input produces differs.
+``msb_slice``     1     102     Full flag of bank 0's queue          Room falls before every read, so
+                                inverted                             the queue never fills. Only the
+                                                                     cycle in which a write enters the
+                                                                     queue changes, and no specified
+                                                                     timing depends on it.
+``msb_slice``     1     108     Grant term of the arbiter's order    The round robin becomes a fixed
+                                update inverted                      order, which delays writes and
+                                                                     loses none. The order is not
+                                                                     specified.
+``msb_slice``     2     94      Acknowledge slot loaded in every     Only ``ack_slot`` while
+                                cycle in bank 2                      ``ack_valid`` is 0 changes, which
+                                                                     section 8 leaves undefined.
+``msb_slice``     2     96      Reset inverted in bank 0's clock     The gate stays open while running,
+                                gate enable                          so only power changes, and the
+                                                                     reset differs as for mutant 94 of
+                                                                     draw 1.
+``msb_slice``     2     97      As mutant 108 of draw 1              As mutant 108 of draw 1.
+``msb_slice``     2     100     Full flag of bank 2's queue stuck    As mutant 102 of draw 1.
+                                at 1
+``msb_slice``     2     101     Arbiter's clock gate enable stuck    The order flops keep their
+                                at 0                                 power-up value, which the
+                                                                     testbench cannot set. A
+                                                                     consistent order is a fixed
+                                                                     priority, as mutant 108 of draw 1.
+================  ====  ======  ===================================  ===================================
+
+10 Limits
+=========
 
 The testbench sees only the ports, so some rules are checked less directly
 than their wording asks. They are listed below so that other checks can
@@ -470,6 +629,12 @@ cover them.
   beat is not bounded.
 * ``scan_out`` is not checked, because it carries the chains in the
   netlists.
+* Mutants that change only power, only outputs that the specification
+  leaves undefined, or only the behaviour from a power-up state that no
+  reset produces cannot be caught (section 9).
+* The bank pressure rounds choose their words with the design package's
+  address hash. If the hash changes they still pass, but may no longer
+  fill a queue.
 * Runs were made at the sign-off period only. The checks count cycles, so
   another period changes no expected value.
 * Each random run covers the shapes that its seed draws. Only the seeds

@@ -33,6 +33,8 @@ module msb_pa_sink
   realtime      first_beat_times[$];
   int           first_beat_min = 1 << 30;
   int           first_beat_max = 0;
+  int           words_checked  = 0;
+  int           words_zero     = 0;
 
   logic         last_valid;
   logic         last_ready;
@@ -156,6 +158,9 @@ module msb_pa_sink
       int offset = 4 * beat_index + i;
       if (!keep[i])
         continue;
+      words_checked++;
+      if (group.word[offset] == '0)
+        words_zero++;
       if (!group.stored[offset])
         fail($sformatf("word %0d of %s is released before it was written", offset, group.describe()));
       else if (pa_data[128*i +: 128] !== group.word[offset])

@@ -198,16 +198,29 @@ package msb_tb_pkg;
                        tag, vc, va, pc, pa, total, note);
     endfunction
 
+    // Arguments go through locals because the simulator passes 0 for a
+    // function call written inside the argument list of new().
     function write_item descriptor_item();
-      write_item item = new(KIND_DESCRIPTOR, tag, $urandom(), $urandom(), descriptor);
+      int        index = $urandom();
+      int        attr  = $urandom();
+      write_item item  = new(KIND_DESCRIPTOR, tag, index, attr, descriptor);
       item.group = this;
       return item;
     endfunction
 
     function write_item word_item(int kind, int index, int attr);
-      write_item item = new(kind, tag, index, attr, random_word());
+      logic [127:0] data = random_word();
+      write_item    item = new(kind, tag, index, attr, data);
       item.group = this;
       return item;
+    endfunction
+
+    function int offset_of(write_item item);
+      case (item.kind)
+        KIND_VERTEX: return item.index * va + item.attr;
+        KIND_INDEX:  return vc * va + item.index;
+        default:     return vc * va + pc + item.index * pa + item.attr;
+      endcase
     endfunction
 
     // Every word of the layout in reference order: vertices with their

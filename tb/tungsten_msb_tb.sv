@@ -222,6 +222,11 @@ module tungsten_msb_tb;
   end
 
   task automatic finish_run();
+    // Random words are almost never 0, so mostly zero words mean the
+    // stimulus lost its data and the word checks proved nothing.
+    if (u_sink.words_zero * 2 > u_sink.words_checked)
+      bench_fault($sformatf("%0d of %0d released words were 0", u_sink.words_zero,
+                            u_sink.words_checked));
     $display("run %s seed %0d: %0d cycles, %0d write transfers, %0d meshlets, %0d APB accesses (at most %0d wait states)",
              test_name, seed, cycle, model.write_count, model.meshlet_count, u_apb.accesses,
              u_apb.max_waits);
@@ -535,14 +540,18 @@ module tungsten_msb_tb;
   endfunction
 
   function automatic write_item stray(int kind, int tag, int index, int attr);
-    write_item item = new(kind, tag, index, attr, random_word());
+    logic [127:0] data = random_word();
+    write_item    item = new(kind, tag, index, attr, data);
     item.contract    = 0;
     item.expect_drop = 1;
     return item;
   endfunction
 
   function automatic write_item stray_descriptor(int tag);
-    workgroup  shape = new(tag, random_range(1, 8), random_range(1, 4), random_range(1, 8), 1);
+    int        vc    = random_range(1, 8);
+    int        va    = random_range(1, 4);
+    int        pc    = random_range(1, 8);
+    workgroup  shape = new(tag, vc, va, pc, 1);
     write_item item  = shape.descriptor_item();
     item.group       = null;
     item.contract    = 0;
@@ -753,6 +762,166 @@ module tungsten_msb_tb;
   // Test: slots
   // ==========================================================================
 
+  // --------------------------------------------------------------------------
+  // Slot sweep
+  // --------------------------------------------------------------------------
+
+  // Taken together, these counts set and clear every bit of the four count
+  // fields, and each fits a slot of 4 units.
+  localparam int SWEEP_SHAPES[7][4] = '{
+    '{127, 1,  64, 1},
+    '{128, 1, 127, 0},
+    '{ 16, 8,  64, 1},
+    '{ 16, 7,   8, 7},
+    '{  8, 6,  16, 8},
+    '{  0, 5, 128, 0},
+    '{  3, 2,  85, 1}
+  };
+
+  // One write past each bound of the descriptor that its field values
+  // leave room for
+  function automatic void push_bound_strays(workgroup group);
+    write_item items[$];
+    int        vertex     = group.vc > 0 ? random_range(0, group.vc - 1) : 0;
+    int        attribute  = group.va > 0 ? random_range(0, group.va - 1) : 0;
+    int        prim_index = group.pc > 0 ? random_range(0, group.pc - 1) : 0;
+    int        prim_attr  = group.pa > 0 ? random_range(0, group.pa - 1) : 0;
+
+    if (group.vc < 128)
+      items.push_back(stray(KIND_VERTEX, group.tag, group.vc, attribute));
+    if (group.va < 8)
+      items.push_back(stray(KIND_VERTEX, group.tag, vertex, group.va));
+    if (group.pc < 128) begin
+      items.push_back(stray(KIND_INDEX, group.tag, group.pc, 0));
+      items.push_back(stray(KIND_PRIMITIVE, group.tag, group.pc, prim_attr));
+    end
+    if (group.pa < 8)
+      items.push_back(stray(KIND_PRIMITIVE, group.tag, prim_index, group.pa));
+    foreach (items[i]) begin
+      items[i].after = group;
+      u_launcher.push(random_range(0, PORTS - 1), items[i]);
+    end
+  endfunction
+
+  // Fills the whole window with one shape, so every slot holds it whatever
+  // slot each workgroup is given, then releases the window.
+  task automatic sweep_round(int vc, int va, int pc, int pa);
+    workgroup groups[$];
+    int       waited = 0;
+
+    u_sink.set_ready(READY_NEVER);
+    for (int n = 0; n < model.slots(); n++) begin
+      workgroup group = model.new_group(vc, va, pc, pa);
+      send_scattered(group, random_range(0, PORTS - 1), 5);
+      groups.push_back(group);
+    end
+    foreach (groups[n])
+      push_bound_strays(groups[n]);
+
+    while (!u_launcher.settled() && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (model.outstanding() != model.slots() || !u_launcher.settled())
+      fail($sformatf("slot sweep at %0d units: %0d of %0d slots filled, launcher %s",
+                     model.units_in_use, model.outstanding(), model.slots(),
+                     u_launcher.settled() ? "settled" : "still busy"));
+
+    u_sink.set_ready(chance(50) ? READY_ALWAYS : READY_RANDOM, 80);
+    wait_drain(30000, $sformatf("slot sweep at %0d units", model.units_in_use));
+  endtask
+
+  task automatic sweep_round_total(int total);
+    int vc;
+    int va;
+    int pc;
+    int pa;
+    while (!shape_for_total(total, vc, va, pc, pa))
+      total--;
+    sweep_round(vc, va, pc, pa);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bank pressure
+  // --------------------------------------------------------------------------
+
+  // At 32 units both slots start at a multiple of 2048 words, so the words
+  // of one bank class of a workgroup land in one bank of every slice. The
+  // package hash picks the words and sets no expected value.
+  task automatic bank_pressure(int bank_class);
+    workgroup  reader = model.new_group(128, 8, 128, 7);
+    workgroup  writer = model.new_group(128, 8, 128, 7);
+    write_item items[$];
+    write_item held;
+    write_item by_offset[];
+    int        step   = 0;
+    int        stalls = 0;
+    int        waited = 0;
+
+    u_sink.set_ready(READY_ALWAYS);
+    u_launcher.push(0, reader.descriptor_item());
+    reader.layout(items);
+    held = items.pop_back();
+    held.hold = 1;
+    foreach (items[i])
+      u_launcher.push(i % PORTS, items[i]);
+    u_launcher.push(PORTS - 1, held);
+    u_launcher.push(1, writer.descriptor_item());
+
+    items.delete();
+    writer.layout(items);
+    by_offset = new[writer.total];
+    foreach (items[i])
+      by_offset[writer.offset_of(items[i])] = items[i];
+
+    for (int group = 0; group < writer.total / 4; group++) begin
+      if (msb_pkg::hash_bank(10'(group)) != 2'(bank_class))
+        continue;
+      for (int port = 0; port < PORTS; port++) begin
+        int slice = (port + step) % 4;
+        for (int lane = 0; lane < 4; lane++)
+          if (msb_pkg::hash_slice(12'(4 * group + lane)) == 2'(slice)) begin
+            write_item item = by_offset[4 * group + lane];
+            item.depends_on    = held;
+            item.depends_delay = 6;
+            u_launcher.push(port, item);
+            by_offset[4 * group + lane] = null;
+          end
+      end
+      step++;
+    end
+    foreach (by_offset[offset])
+      if (by_offset[offset] != null)
+        u_launcher.push(offset % PORTS, by_offset[offset]);
+
+    while (reader.stored_count < reader.total - 1 || !writer.descriptor_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("bank pressure: reader never got all but its last word");
+        report_stuck();
+        finish_run();
+      end
+    end
+    held.hold = 0;
+
+    while (reader.retire_cycle < 0 && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+      for (int port = 0; port < PORTS; port++)
+        if (wr_valid[port] && !wr_ready[port])
+          stalls++;
+    end
+    $display("bank pressure on bank class %0d: %0d port stall cycles while the reader was released",
+             bank_class, stalls);
+    wait_drain(10000, $sformatf("bank pressure on bank class %0d", bank_class));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot size changes
+  // --------------------------------------------------------------------------
+
   task automatic slot_size_refused(logic [31:0] value, string why, int units_now);
     apb_write(ADDR_SLOT_SIZE, value, 1, why);
     read_expect(ADDR_SLOT_SIZE, units_now, {"SLOT_SIZE after a refused write ", why});
@@ -855,7 +1024,32 @@ module tungsten_msb_tb;
 
     change_slot_size(RESET_UNITS);
     traffic_at_size(6, 1);
+
+    // Every slot with every field pattern, and the remaining slot counts
+    change_slot_size(4);
+    foreach (SWEEP_SHAPES[n])
+      sweep_round(SWEEP_SHAPES[n][0], SWEEP_SHAPES[n][1], SWEEP_SHAPES[n][2], SWEEP_SHAPES[n][3]);
+    sweep_round_total(model.slot_words());
+    for (int units = 5; units <= 10; units++) begin
+      int first = units % $size(SWEEP_SHAPES);
+      int other = (units + 3) % $size(SWEEP_SHAPES);
+      change_slot_size(units);
+      sweep_round_total(model.slot_words());
+      sweep_round_total(model.slot_words() * 3 / 4 + 1);
+      sweep_round(SWEEP_SHAPES[first][0], SWEEP_SHAPES[first][1], SWEEP_SHAPES[first][2],
+                  SWEEP_SHAPES[first][3]);
+      sweep_round(SWEEP_SHAPES[other][0], SWEEP_SHAPES[other][1], SWEEP_SHAPES[other][2],
+                  SWEEP_SHAPES[other][3]);
+    end
+
+    // Bank write queues filled under release reads
+    change_slot_size(32);
+    sweep_round_total(model.slot_words());
+    for (int bank = 0; bank < 4; bank++)
+      bank_pressure(bank);
+    check_quiet(1);
   endtask
+
 
   // ==========================================================================
   // Test: dr1
@@ -1336,6 +1530,23 @@ module tungsten_msb_tb;
     if (model.launched != 80)
       fail($sformatf("%0d of 80 workgroups launched", model.launched));
     check_quiet(1);
+
+    // Descriptors back to back while one-beat meshlets are released
+    change_slot_size(4);
+    u_sink.set_ready(READY_BURSTS);
+    for (int n = 0; n < 240; n++) begin
+      workgroup group;
+      if (n % 3 == 0)
+        group = zero_group(n / 3);
+      else
+        group = model.new_group(random_range(1, 3), random_range(1, 2), random_range(1, 2),
+                                random_range(0, 1));
+      send_scattered(group, n % PORTS, 0);
+    end
+    wait_drain(20000, "descriptors back to back");
+    if (model.launched != 320)
+      fail($sformatf("%0d of 320 workgroups launched", model.launched));
+    check_quiet(1);
   endtask
 
   // ==========================================================================
@@ -1492,7 +1703,7 @@ module tungsten_msb_tb;
     case (test_name)
       "workload":   watchdog_ns = 12000.0;
       "random":     watchdog_ns = 60000.0;
-      "slots":      watchdog_ns = 60000.0;
+      "slots":      watchdog_ns = 200000.0;
       "dr1":        watchdog_ns = 60000.0;
       "idle":       watchdog_ns = 12000.0;
       default:      watchdog_ns = 40000.0;
