@@ -1,0 +1,51 @@
+.. ----------------------------------------------------------------------------
+.. rtl_freeze.rst : RTL freeze and the outline figures
+.. ----------------------------------------------------------------------------
+
+===============================
+RTL Freeze and Outline Figures
+===============================
+
+1 Freeze
+========
+
+The RTL is frozen at commit 5cccfae, the last commit that changes
+``rtl/``. At that commit both levels pass the testbench, 100% line and
+branch coverage, and the mutant bars over two draws (Test Plan, section
+9), the slice passes every sign-off check but the record of its figures,
+and the top is routed with positive setup and hold slack in the flow. A
+later change to the RTL needs a reason from a report, a review finding or
+a failing test, and is recorded here with it.
+
+2 Measured Areas
+================
+
+The cell areas below come from the sign-off run of the routed slice and
+from the top's routed database. Cell area counts standard cells without
+fill, taps or decap, and leaves the macros out.
+
+=======================  ===================  =====================
+Figure                   ``msb_slice``        ``tungsten_msb`` own
+=======================  ===================  =====================
+Cells after synthesis    10,867               about 31,000
+Cell area, routed        2,858.1 um2          7,652.3 um2
+Macro area               5,617.9 um2          688.0 um2
+=======================  ===================  =====================
+
+3 Outlines
+==========
+
+The slice's width is fixed by two macro columns and the spine, 2 x 16.72
++ 49.0 um rounded up to whole sites, 82.458 um. Its core height follows
+from a utilization of 53% at synthesis, counting the scan flops' extra
+area, rounded up to whole rows:
+(5,617.9 + 2,513.9) / (0.53 x 82.458) = 186.1 um, so 186.30 um. A pin
+margin of 1.08 um on each side gives a slice die of 84.618 x 188.46 um
+(15,947 um2).
+
+The top's core height stacks the strip under the slices (3.24 um), the
+slice row (188.46 um) and the north band (67.70 um, from the track count
+of its busiest cut), rounded up to 961 rows, 259.47 um. The die adds
+1.08 um on each side, 261.63 um, and its width is twice its height. The
+die outline is therefore 523.26 x 261.63 um, 136,900 um2, which can stand
+as the goal on ``die_area_um2``.
