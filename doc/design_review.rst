@@ -41,9 +41,10 @@ by their plusargs (Test Plan, section 2).
      - Valid bits and the release pointer live in flops reset by
        ``rst_n``. The SRAMs hold only data written before its valid bit is
        set.
-     - Four-state reset simulation and gate-level runs from random starts
-       come with the first full pass. Until then, every testbench run in
-       the four-state simulator.
+     - The four-state reset check (``make reset-x``) on the RTL and the
+       synthesized netlists of both levels, the sign-off gate-level runs
+       from random and all-ones starts, and every testbench run in the
+       four-state simulator.
    * - DR3
      - ``rst_n`` pulses with tags 40 to 44 outstanding, and the launcher's
        window never reopens.
@@ -102,8 +103,8 @@ by their plusargs (Test Plan, section 2).
        ``u_slice2``, more than a 45 um band with two macros in it offers.
      - medium
      - No macro in the band. The band height comes from a track count.
-     - Top global route with no overflow at the band (first full pass),
-       and the track count in the Floorplan and Budgets document.
+     - Top global route with no overflow at the band, and the track count
+       in the Top Floorplan document, section 2.
    * - SR1
      - A culled workgroup with a total of 0 has no beat, so its tag never
        retires and five such workgroups stop the launch window.
