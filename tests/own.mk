@@ -75,14 +75,15 @@ reset-x:
 # Idle power
 # =============================================================================
 # Gate-level runs of the testbench's idle test give one dump a window. The
-# synthesized netlists have no parasitics, so POWER_SPEF stays empty until
-# the routed netlists are named.
+# routed netlists with their clock trees and parasitics are used once they
+# exist, and the synthesized ones, without parasitics, before.
 POWER_DIR           := $(OWN_DIR)/power
-POWER_NETLIST       ?= $(TOP_SYNTH)/tungsten_msb.v
-POWER_BLOCK_NETLIST ?= $(SLICE_SYNTH)/msb_slice.v
+POWER_ROUTED        := $(and $(wildcard $(TOP_DIR)/final.v),$(wildcard $(SLICE_DIR)/final.v))
+POWER_NETLIST       ?= $(if $(POWER_ROUTED),$(TOP_DIR)/final.v,$(TOP_SYNTH)/tungsten_msb.v)
+POWER_BLOCK_NETLIST ?= $(if $(POWER_ROUTED),$(SLICE_DIR)/final.v,$(SLICE_SYNTH)/msb_slice.v)
 POWER_SDC           ?= constraints/tungsten_msb.func.sdc
-POWER_SPEF          ?=
-POWER_BLOCK_SPEF    ?=
+POWER_SPEF          ?= $(if $(POWER_ROUTED),$(TOP_DIR)/views/tungsten_msb_slow.spef)
+POWER_BLOCK_SPEF    ?= $(if $(POWER_ROUTED),$(SLICE_DIR)/views/msb_slice_slow.spef)
 POWER_LIMIT         ?= 0.15
 POWER_BENCH_FILES    = $(shell grep '^tb/' tb/bench.f)
 
@@ -90,7 +91,7 @@ idle-power:
 	@mkdir -p $(POWER_DIR)
 	$(call cell_models,$(POWER_DIR)/cells.v,$(POWER_NETLIST) $(POWER_BLOCK_NETLIST))
 	python3 tests/power/power_activity.py --sim "$(OWN_SIM)" \
-	  --sources $(POWER_DIR)/cells.v $(OWN_MODELS) $(POWER_BLOCK_NETLIST) $(POWER_NETLIST) $(POWER_BENCH_FILES) \
+	  --sources $(POWER_DIR)/cells.v $(OWN_MODELS) $(PACKAGE) $(POWER_BLOCK_NETLIST) $(POWER_NETLIST) $(POWER_BENCH_FILES) \
 	  --wrapper tests/power/tungsten_msb_power_tb.sv --work $(POWER_DIR)
 	python3 tests/power/idle_power.py --openroad "$(OWN_TIMER)" --platform $(PLATFORM_DIR) \
 	  --netlists $(POWER_NETLIST) $(POWER_BLOCK_NETLIST) --top tungsten_msb --sdc $(POWER_SDC) \
