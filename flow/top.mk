@@ -77,13 +77,119 @@ $(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_global_place.odb $(TOP_SCRIPTS)/scan_
 $(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_scan_stitch.checked $(TOP_SCRIPTS)/detail_place.tcl $(TOP_SCRIPTS)/report.tcl
 	$(call TOP_STAGE,5_scan_stitch,6_detail_place,detail_place)
 
+# =============================================================================
+# Top clock tree, routing and GDS
+# =============================================================================
+# From the clock tree on, every stage times the slow and the fast corner,
+# each with the slice view of its own process.
+TOP_TIMED       = $(TOP_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT=$(1) $(PNR_RUN) -log $(TOP_DIR)/$(2).log $(TOP_SCRIPTS)/$(3).tcl
+
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds
+
+top-cts: $(TOP_DIR)/8_repair_timing.checked
+top-groute: $(TOP_DIR)/9_global_route.checked
+top-route: $(TOP_DIR)/10_detail_route.odb
+top-eco: $(TOP_DIR)/11_eco.odb
+top-final: $(TOP_DIR)/final.checked
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/7_clock_tree.odb: $(TOP_DIR)/6_detail_place.checked $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/report.tcl
+	$(call TOP_TIMED,6_detail_place,7_clock_tree,clock_tree)
+
+$(TOP_DIR)/8_repair_timing.odb: $(TOP_DIR)/7_clock_tree.odb $(TOP_SCRIPTS)/repair_timing.tcl
+	$(call TOP_TIMED,7_clock_tree,8_repair_timing,repair_timing)
+
+$(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair_timing.checked $(TOP_SCRIPTS)/global_route.tcl
+	$(call TOP_TIMED,8_repair_timing,9_global_route,global_route)
+
+$(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/9_global_route.checked $(TOP_SCRIPTS)/detail_route.tcl
+	$(call TOP_TIMED,9_global_route,10_detail_route,detail_route)
+
+# The last hold misses are repaired on the extracted wires, and only the
+# nets that the repair touched are routed again
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_detail_route.odb $(TOP_SCRIPTS)/eco.tcl
+	$(call TOP_TIMED,10_detail_route,11_eco,eco)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(TOP_SCRIPTS)/final.tcl
+	$(call TOP_TIMED,11_eco,final,final)
+
+# The top's macros have no layout in the kit and stay empty cells, as do
+# the slices' own macros inside the slice GDS
+TOP_MACROS      = fakeram7_128x64|fakeram_256x64
+TOP_GDS_CELLS   = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_ALL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_VIEWS)/msb_slice.lef
+TOP_STREAM      = $(STREAM_RUN) $(TOP_SCRIPTS)/stream.py \
+                  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TOP_ALL_LEFS))" \
+                  -rd design=$(TOP_DIR)/final.def -rd top_cell=tungsten_msb -rd empty_allowed="$(TOP_MACROS)"
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/stream.py $(SLICE_DIR)/final.gds
+	$(TOP_STREAM) -rd blocks=$(SLICE_DIR)/final.gds -rd cells="$(TOP_GDS_CELLS)" -rd out=$@ \
+	  > $(TOP_DIR)/final.gds.log 2>&1 || (tail -20 $(TOP_DIR)/final.gds.log; rm -f $@; exit 1)
+
+# Timing views of the routed top, one corner a session, from an SDC
+# without its driving cells
+TOP_VIEW_SDC    = $(TOP_DIR)/views/tungsten_msb.views.sdc
+TOP_VIEW_FILES  = $(foreach corner,$(SLICE_CORNERS),$(TOP_DIR)/views/tungsten_msb_$(corner).lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_DIR)/final.checked
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+	grep -q create_clock $@
+
+$(TOP_DIR)/views/tungsten_msb_%.lib: $(TOP_DIR)/final.checked $(TOP_VIEW_SDC) $(TOP_SCRIPTS)/abstract.tcl
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_DIR)/views/tungsten_msb_slow.spef \
+	  $(PNR_RUN) -log $(TOP_DIR)/views/$*.log $(TOP_SCRIPTS)/abstract.tcl
+	grep -q 'cell *( *"\?tungsten_msb"\? *)' $@
+
+# Feed points of the drop analysis, one a supply bump, as lines for the
+# [power] table of the sign-off configuration
+TOP_SOURCES     = $(TOP_DIR)/power_sources.toml
+
+.PHONY: top-power-sources
+top-power-sources: $(TOP_SOURCES)
+
+$(TOP_SOURCES): $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/power_sources.tcl
+	$(TOP_ENV) FLOW_INPUT=final SOURCES_OUT=$@ $(PNR_RUN) -log $(TOP_DIR)/power_sources.log $(TOP_SCRIPTS)/power_sources.tcl
+
 # Chains are traced from the stitch on. The grid is traced where cells
 # stand legally on their rows, which is not so after global placement.
+# The band is held to its track share on the global routes, and the final
+# layout's routes are checked too.
 $(TOP_DIR)/%.checked: $(TOP_DIR)/%.odb $(TOP_SCRIPTS)/check.tcl
 	$(TOP_ENV) FLOW_INPUT=$* FLOW_GRID=$(if $(filter 5_scan_stitch,$*),0,1) \
 	  FLOW_CHAINS=$(if $(filter 2_power_grid,$*),0,1) \
+	  FLOW_BAND=$(if $(filter 9_global_route,$*),1,0) FLOW_ROUTED=$(if $(filter final,$*),1,0) \
 	  $(PNR_RUN) -log $(TOP_DIR)/$*.check.log $(TOP_SCRIPTS)/check.tcl
 	touch $@
+
+# =============================================================================
+# Bad inputs of the routed checks
+# =============================================================================
+# Each case must make its check fail, and the target fails if one passes
+TOP_CASES_DIR  := $(TOP_DIR)/cases
+TOP_CASES      := tests/cases/top
+
+top_expect_failure = if $(1) > $(TOP_CASES_DIR)/$(2).out 2>&1; then \
+  echo "case $(2): the check passed a bad input"; exit 1; else echo "case $(2): failed as it must"; fi
+
+.PHONY: top-route-cases
+top-route-cases: $(TOP_DIR)/final.gds $(TOP_SOURCES)
+	@mkdir -p $(TOP_CASES_DIR)
+	@$(call top_expect_failure,$(TOP_ENV) FLOW_EDIT=$(TOP_CASES)/crowded_band.tcl FLOW_INPUT=9_global_route \
+	  FLOW_BAND=1 $(PNR_RUN) $(TOP_SCRIPTS)/check.tcl,crowded_band)
+	@for edit in unrouted_net wire_on_m8; do \
+	  $(call top_expect_failure,$(TOP_ENV) FLOW_EDIT=$(TOP_CASES)/$$edit.tcl FLOW_INPUT=final FLOW_GRID=1 \
+	    FLOW_ROUTED=1 $(PNR_RUN) $(TOP_SCRIPTS)/check.tcl,$$edit); \
+	done
+	@$(call top_expect_failure,$(TOP_ENV) FLOW_EDIT=$(TOP_CASES)/no_vdd_straps.tcl FLOW_INPUT=final \
+	  SOURCES_OUT=$(TOP_CASES_DIR)/no_vdd_straps.toml $(PNR_RUN) $(TOP_SCRIPTS)/power_sources.tcl,no_vdd_straps)
+	@$(call top_expect_failure,$(TOP_STREAM) -rd blocks="" -rd cells="$(TOP_GDS_CELLS)" \
+	  -rd out=$(TOP_CASES_DIR)/missing_slice.gds,missing_slice)
 
 # =============================================================================
 # Picture
@@ -97,4 +203,14 @@ top-picture: $(TOP_PICTURE)
 $(TOP_PICTURE): $(TOP_DIR)/6_detail_place.checked $(TOP_SCRIPTS)/picture.tcl
 	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(TOP_DIR)/6_detail_place.def \
 	PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 PICTURE_HIDDEN="$(TOP_PICTURE_HIDDEN)" \
+	$(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+
+# The routed top with its signal layers, without the M8 and M9 straps
+TOP_ROUTED_PICTURE ?= runs/tungsten_msb_routed.png
+TOP_ROUTED_HIDDEN  := $(foreach layer,M8 M9 V7 V8,Layers/$(layer))
+
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/picture.tcl
+	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(TOP_DIR)/final.def \
+	PICTURE_PNG=$(abspath $(TOP_ROUTED_PICTURE)) PICTURE_RESOLUTION=0.25 PICTURE_HIDDEN="$(TOP_ROUTED_HIDDEN)" \
 	$(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl

@@ -226,7 +226,7 @@ foreach name {VDD VSS} {
 # scan_out port. Every scan flop lies on exactly one chain.
 proc chain_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
       return [[lindex $ports 0] getName]
@@ -249,7 +249,7 @@ proc chain_clock {inst} {
 }
 
 # Repair may buffer a link of a chain, so each link is followed through
-# buffers and inverters to the next SI pin or to a port.
+# buffers, hold cells and inverters to the next SI pin or to a port.
 proc chain_link {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -257,7 +257,7 @@ proc chain_link {net depth} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
       lappend found [list flop $inst]
-    } elseif {$pin eq "A" && $depth < 8 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && $depth < 8 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       lappend found {*}[chain_link [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
   }
@@ -323,6 +323,105 @@ if {[info exists ::env(FLOW_CHAINS)] && $::env(FLOW_CHAINS)} {
       }
     }
   }
+}
+
+# =============================================================================
+# Band
+# =============================================================================
+# After global routing the busiest cut of the band may use no more of the
+# M4 and M6 tracks than the share that the band was sized for.
+if {[info exists ::env(FLOW_BAND)] && $::env(FLOW_BAND)} {
+  source $scripts/report.tcl
+  set band_stage $::env(FLOW_INPUT).check
+  if {[info exists ::env(FLOW_EDIT)] && $::env(FLOW_EDIT) ne ""} {
+    file mkdir $out/cases
+    set band_stage cases/[file rootname [file tail $::env(FLOW_EDIT)]]
+  }
+  lassign [report_band $band_stage] busiest_cut busiest_share
+  if {$busiest_cut == 0} {
+    lappend failures "no routing guides cross the band"
+  } elseif {$busiest_share > $band_track_share} {
+    lappend failures [format "cut %d of the band uses %.1f%% of its %s tracks, over %.0f%%" \
+      $busiest_cut [expr {100.0 * $busiest_share}] [join $band_layers " and "] [expr {100.0 * $band_track_share}]]
+  }
+}
+
+# =============================================================================
+# Routes
+# =============================================================================
+# Every signal net is routed on M2 to M7, supply shapes stay on M9 and
+# below, and the router's checker finds no marker.
+if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
+  set tech       [ord::get_db_tech]
+  set top_level  [[$tech findLayer $top_routing_layer] getRoutingLevel]
+  set grid_level [[$tech findLayer $supply_pin_layer] getRoutingLevel]
+  set decoder    [odb::dbWireDecoder]
+  set unrouted   0
+  set high       0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 10} {
+        lappend failures "net [$net getName] has no wires"
+      }
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+        incr high
+        lappend failures "net [$net getName] has wires on [[$decoder getLayer] getName]"
+        break
+      }
+    }
+  }
+  if {$unrouted > 10} {
+    lappend failures "[expr {$unrouted - 10}] more nets have no wires"
+  }
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [$box getTechLayer]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layer [[$box getTechVia] getTopLayer]
+        } else {
+          set layer [[$box getBlockVia] getTopLayer]
+        }
+        if {[$layer getRoutingLevel] > $grid_level} {
+          lappend failures "supply net $name has shapes on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+
+  set drc_report $out/$::env(FLOW_INPUT).drc.rpt
+  if {[info exists ::env(FLOW_EDIT)] && $::env(FLOW_EDIT) ne ""} {
+    file mkdir $out/cases
+    set drc_report $out/cases/[file rootname [file tail $::env(FLOW_EDIT)]].drc.rpt
+  }
+  file delete $drc_report
+  drt::check_drc -output_file $drc_report
+  if {![file exists $drc_report]} {
+    lappend failures "the router's checker wrote no report"
+    set markers 0
+  } else {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  if {$markers} {
+    lappend failures "$markers routing violations in $drc_report"
+  }
+  puts "routes: $unrouted nets without wires, $high above $top_routing_layer, $markers violations"
 }
 
 # =============================================================================

@@ -18,15 +18,32 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/$macro_master.lef
 read_lef $views/$slice_master.lef
 
-foreach vt $vt_flavors {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Stages up to detailed placement time the slow corner alone. Each corner
+# reads the slice view of its own process.
+set corners slow
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  set corners $::env(FLOW_CORNERS)
 }
-read_liberty $platform/lib/NLDM/$macro_master.lib
-read_liberty $views/${slice_master}_SS.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  set process [dict get $corner_libraries $corner]
+  foreach vt $vt_flavors {
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  # The top macros have one typical view, which stands in at every corner
+  read_liberty {*}$corner_option $platform/lib/NLDM/$macro_master.lib
+  read_liberty {*}$corner_option $views/${slice_master}_${process}.lib
+}
 
 # Repair keeps to the cells that synthesis may use. Scan flops are placed by
 # the swap alone.

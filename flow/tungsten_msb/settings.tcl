@@ -6,6 +6,7 @@
 # Libraries
 # =============================================================================
 set vt_flavors            {LVT SLVT}
+set corner_libraries      {slow SS fast FF}
 set macro_master          fakeram7_128x64
 set slice_master          msb_slice
 set site                  asap7sc7p5t
@@ -76,6 +77,9 @@ set cut_pitch_m6_m7       0.078
 set cut_pitch_m8_m9       0.114
 set supply_pin_layer      M9
 
+# Supply bumps of each rail, as feed points for the drop analysis
+set bump_pitch            43.2
+
 # =============================================================================
 # Scan
 # =============================================================================
@@ -94,7 +98,45 @@ set sync_first_stage      *sync_stage1*
 set place_density         0.60
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+set clock_wire_layer      M5
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set macro_clock_pin       clk
+set macro_clock_buffer    BUFx4_ASAP7_75t_L
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+# Margins in ps. The hold margin covers the gap between the estimates and
+# extraction at the fast corner.
+set setup_margin          20
+set hold_margin           9
+set hold_cells            {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set scan_en_nets          {scan_en scan_en_*}
+
+# The routed layout is repaired on its extracted wires, where sign-off
+# read hold a few ps better than the flow
+set eco_setup_margin      10
+set eco_hold_margin       5
+
+# =============================================================================
 # Routing
 # =============================================================================
 set signal_layers         M2-M7
 set clock_layers          M4-M7
+set top_routing_layer     M7
+set route_iterations      64
+
+# =============================================================================
+# Fill
+# =============================================================================
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# =============================================================================
+# Final
+# =============================================================================
+# The platform gives M8 and M9 no resistance. These are the extraction
+# rules' values in ohm per square, so the grid can be analysed.
+set strap_resistance      {M8 8.4e-3 M9 8.9e-3}

@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing repair on the extracted routed layout
+# -----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# =============================================================================
+# Extracted parasitics
+# =============================================================================
+# Each corner reads the SPEF on its own. Read once for all corners, the
+# fast corner's hold came out several ps off.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/11_eco.before.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/11_eco.before.spef
+}
+
+source [file dirname [info script]]/report.tcl
+report_stage 11_eco.before
+
+# =============================================================================
+# Repair
+# =============================================================================
+remove_fillers
+
+# Pins of every signal net, each with its cell's master and place
+proc net_states {} {
+  global block
+  set states [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+    }]
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+set before [net_states]
+
+# Only the cells that the repair adds or resizes may move, so every other
+# cell and its wires stays as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+global_route -start_incremental
+set held_nets [get_nets $scan_en_nets]
+set_dont_touch $held_nets
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
+unset_dont_touch $held_nets
+
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The router takes up every net whose pins changed, moved or are new, so
+# their old wires are destroyed first.
+set after   [net_states]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
+puts "eco: $touched nets new or changed, $removed removed"
+
+global_route -end_incremental -congestion_report_file $out/11_eco.congestion.rpt
+
+# =============================================================================
+# Routes and fill
+# =============================================================================
+detailed_route \
+  -output_drc $out/11_eco.drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_routing_layer \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $out/11_eco.odb

@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# repair_timing.tcl : setup and hold repair behind the clock tree
+# -----------------------------------------------------------------------------
+source [file dirname [info script]]/load.tcl
+
+# Port delays count from the registers' mean clock arrival once the tree
+# stands, so the SDC is read with the tree flag set.
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Every switching port gets a buffer of its own, ahead of the repairs that
+# size it
+buffer_ports -inputs -outputs
+repair_design
+
+# The scan_en tree from the stitch keeps its shape. Functional mode holds
+# scan_en at 0, so timing repair would only see its loads and rebuild it.
+# Its long trunk wires were buffered above like any other net.
+set held_nets [get_nets $scan_en_nets]
+set_dont_touch $held_nets
+repair_timing -setup -setup_margin $setup_margin
+
+# Only hold repair may use the delay cells, which synthesis may not. In
+# the long-wire buffering above they would cost far more delay than a
+# buffer.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+unset_dont_touch $held_nets
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Timing
+# =============================================================================
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl
+report_stage 8_repair_timing
+report_balance 8_repair_timing
+
+write_db $out/8_repair_timing.odb
