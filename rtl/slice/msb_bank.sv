@@ -6,6 +6,7 @@ module msb_bank
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   input  logic                 request,
@@ -60,6 +61,7 @@ module msb_bank
   msb_bank_queue u_queue (
     .clk       (gated_clk),
     .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
     .push      (push),
     .push_row  (push_row),
     .push_slot (push_slot),

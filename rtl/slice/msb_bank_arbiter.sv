@@ -6,6 +6,7 @@ module msb_bank_arbiter
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            scan_en,
 
   input  logic [3:0][BANKS-1:0]           head_request,
@@ -138,7 +139,7 @@ module msb_bank_arbiter
   // Assertions
   // --------------------------------------------------------------------------
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n) (grant[bank] & (grant[bank] - 4'd1)) == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (grant[bank] & (grant[bank] - 4'd1)) == 4'd0);
   end
 
 endmodule

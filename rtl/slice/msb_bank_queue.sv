@@ -6,6 +6,7 @@ module msb_bank_queue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
 
   input  logic                 push,
   input  logic [ROW_BITS-1:0]  push_row,
@@ -106,10 +107,10 @@ module msb_bank_queue
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !room_q));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(push && !room_q));
 
-  assert property (@(posedge clk) disable iff (!rst_n) room_q == (count != COUNT_BITS'(DEPTH) || pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) room_q == (count != COUNT_BITS'(DEPTH) || pop));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !nonempty));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(pop && !nonempty));
 
 endmodule

@@ -90,6 +90,7 @@ module msb_slice
   msb_slice_input u_input0 (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr0_valid),
     .wr_bank      (wr0_bank),
@@ -107,6 +108,7 @@ module msb_slice
   msb_slice_input u_input1 (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr1_valid),
     .wr_bank      (wr1_bank),
@@ -124,6 +126,7 @@ module msb_slice
   msb_slice_input u_input2 (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr2_valid),
     .wr_bank      (wr2_bank),
@@ -141,6 +144,7 @@ module msb_slice
   msb_slice_input u_input3 (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr3_valid),
     .wr_bank      (wr3_bank),
@@ -161,6 +165,7 @@ module msb_slice
   msb_bank_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .head_request (head_request),
     .head_row     (head_row),
@@ -181,6 +186,7 @@ module msb_slice
   msb_bank u_bank0 (
     .clk         (clk),
     .rst_n       (slice_rst_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .request     (bank_request[0]),
     .push        (push[0]),
@@ -199,6 +205,7 @@ module msb_slice
   msb_bank u_bank1 (
     .clk         (clk),
     .rst_n       (slice_rst_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .request     (bank_request[1]),
     .push        (push[1]),
@@ -217,6 +224,7 @@ module msb_slice
   msb_bank u_bank2 (
     .clk         (clk),
     .rst_n       (slice_rst_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .request     (bank_request[2]),
     .push        (push[2]),
@@ -235,6 +243,7 @@ module msb_slice
   msb_bank u_bank3 (
     .clk         (clk),
     .rst_n       (slice_rst_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .request     (bank_request[3]),
     .push        (push[3]),

@@ -6,6 +6,7 @@ module msb_slice_input
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   input  logic                 wr_valid,
@@ -123,11 +124,13 @@ module msb_slice_input
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // The checks also wait for the slice's reset pin, because the registered
+  // reset holds an arbitrary value until the first edge of a power-up.
   // A full buffer never receives a word, because the sender holds one credit per entry
-  assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid && tail_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(wr_valid && tail_valid));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(pop && !head_valid));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(tail_valid && !head_valid));
 
 endmodule
