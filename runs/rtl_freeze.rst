@@ -49,3 +49,19 @@ of its busiest cut), rounded up to 961 rows, 259.47 um. The die adds
 1.08 um on each side, 261.63 um, and its width is twice its height. The
 die outline is therefore 523.26 x 261.63 um, 136,900 um2, which can stand
 as the goal on ``die_area_um2``.
+
+4 Changes After the Freeze
+==========================
+
+The changes to the RTL after the freeze are listed below with the report
+that asked for each.
+
+=======  ===================================  ==========================================
+Files    Change                               Reason
+=======  ===================================  ==========================================
+slice    The slice assertions also wait for   The top's sign-off gate simulation stopped
+         the slice's reset pin                on msb_slice_input.sv:127 at the first
+                                              edge from random and all-ones starts
+=======  ===================================  ==========================================
+
+Only assertions change, so the synthesized logic is the same.
