@@ -54,7 +54,11 @@ signed off. Its first whole sign-off run (tree of commit 498221e) passed
 lock, size, structure, design, bench, coverage, equivalence, RTL
 equivalence, mutants, placement, grid, LVS, macros, parasitics,
 electrical, slack (48 of 48 items, every mode and corner), corners and
-power. The open items stand in `signoff/pending` with their figures:
+power, and failed gatesim, crossings and DRC. Its IR, routing, clock,
+constraint and levels checks had not finished when these figures were
+taken. A run of the layout checks alone passed placement, macros, grid,
+routing and power and failed IR. The open items stand in `signoff/pending`
+with their figures:
 
 - gatesim: a slice assertion fired from random start states before reset.
   The slice assertions now also wait for the slice's reset pin, a change to
