@@ -4,6 +4,10 @@
 # Run from the repository root. build/ holds everything that is made.
 
 include flow/flow.mk
+
+# Sources that keep their content keep their date (scripts/restamp.py), so
+# that a stage is redone only when the content of its inputs changes
+RESTAMP := $(shell python3 scripts/restamp.py $(BUILD)/.content)
 -include flow/top.mk
 include tests/own.mk
 -include tests/flat.mk
