@@ -61,25 +61,42 @@ endif
 synth-slice: $(SLICE_SYNTH)/msb_slice.v
 synth-top: $(TOP_SYNTH)/tungsten_msb.v
 
-$(SLICE_SYNTH)/msb_slice.v: $(PLATFORM_STAMP) $(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL) \
-                            constraints/msb_slice.func.sdc tools/synth.tcl
+# A netlist that comes out the same as before keeps its date, so that an
+# RTL change that synthesis does not see (an assertion, a comment) redoes
+# no layout stage. The .done stamp records the synthesis run itself.
+keep_date_if_same = if [ -f $(1).prev ] && cmp -s $(1).prev $(1); then touch -r $(1).prev $(1); fi; rm -f $(1).prev
+save_previous     = if [ -f $(1) ]; then cp -p $(1) $(1).prev; else rm -f $(1).prev; fi
+
+$(SLICE_SYNTH)/msb_slice.v: $(SLICE_SYNTH)/msb_slice.done
+	@test -f $@
+$(TOP_SYNTH)/tungsten_msb.v: $(TOP_SYNTH)/tungsten_msb.done
+	@test -f $@
+
+$(SLICE_SYNTH)/msb_slice.done: $(PLATFORM_STAMP) $(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL) \
+                               constraints/msb_slice.func.sdc tools/synth.tcl
 	@mkdir -p $(dir $@)
+	@$(call save_previous,$(SLICE_SYNTH)/msb_slice.v)
 	SYNTH_TOP=msb_slice SYNTH_OUT=$(dir $@) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_SOURCES="$(SLICE_PACKAGE) $(COMMON_RTL) $(SLICE_RTL)" \
 	SYNTH_SDC=constraints/msb_slice.func.sdc SYNTH_MACROS=fakeram_256x64 \
 	SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	python3 scripts/checks/cell_mix.py $@ --top msb_slice --report $(dir $@)mix.rpt
+	python3 scripts/checks/cell_mix.py $(SLICE_SYNTH)/msb_slice.v --top msb_slice --report $(dir $@)mix.rpt
+	@$(call keep_date_if_same,$(SLICE_SYNTH)/msb_slice.v)
+	touch $@
 
-$(TOP_SYNTH)/tungsten_msb.v: $(PLATFORM_STAMP) $(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) \
-                             constraints/tungsten_msb.func.sdc tools/synth.tcl
+$(TOP_SYNTH)/tungsten_msb.done: $(PLATFORM_STAMP) $(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) \
+                                constraints/tungsten_msb.func.sdc tools/synth.tcl
 	@mkdir -p $(dir $@)
+	@$(call save_previous,$(TOP_SYNTH)/tungsten_msb.v)
 	SYNTH_TOP=tungsten_msb SYNTH_OUT=$(dir $@) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_SOURCES="$(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)" SYNTH_BLACKBOX=msb_slice \
 	SYNTH_SDC=constraints/tungsten_msb.func.sdc SYNTH_MACROS=fakeram7_128x64 \
 	SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	python3 scripts/checks/cell_mix.py $@ --top tungsten_msb --blocks msb_slice --report $(dir $@)mix.rpt
+	python3 scripts/checks/cell_mix.py $(TOP_SYNTH)/tungsten_msb.v --top tungsten_msb --blocks msb_slice --report $(dir $@)mix.rpt
+	@$(call keep_date_if_same,$(TOP_SYNTH)/tungsten_msb.v)
+	touch $@
 
 # Queue depths of the sizing study, one synthesis each
 slice-depths:
@@ -129,11 +146,12 @@ $(SLICE_DIR)/5_detail_place.odb: $(SLICE_DIR)/4_scan_stitch.checked $(SLICE_SCRI
 # From the clock tree on, every stage times the slow and the fast corner.
 SLICE_TIMED     = $(SLICE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT=$(1) $(PNR_RUN) -log $(SLICE_DIR)/$(2).log $(SLICE_SCRIPTS)/$(3).tcl
 
-.PHONY: slice-cts slice-groute slice-route slice-final slice-gds
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-final slice-gds
 
 slice-cts: $(SLICE_DIR)/7_repair_timing.odb
 slice-groute: $(SLICE_DIR)/8_global_route.odb
 slice-route: $(SLICE_DIR)/9_detail_route.odb
+slice-eco: $(SLICE_DIR)/11_eco_slow.odb
 slice-final: $(SLICE_DIR)/final.checked
 slice-gds: $(SLICE_DIR)/final.gds
 
@@ -149,8 +167,19 @@ $(SLICE_DIR)/8_global_route.odb: $(SLICE_DIR)/7_repair_timing.odb $(SLICE_SCRIPT
 $(SLICE_DIR)/9_detail_route.odb: $(SLICE_DIR)/8_global_route.odb $(SLICE_SCRIPTS)/detail_route.tcl
 	$(call SLICE_TIMED,8_global_route,9_detail_route,detail_route)
 
-$(SLICE_DIR)/final.odb: $(SLICE_DIR)/9_detail_route.odb $(SLICE_SCRIPTS)/final.tcl
-	$(call SLICE_TIMED,9_detail_route,final,final)
+# Hold is repaired on the extracted routed layout with one corner loaded,
+# the fast one first, as sign-off times it, and only the touched nets are
+# routed again
+SLICE_ECO       = $(SLICE_ENV) FLOW_CORNERS=$(1) ECO_STAGE=$(3) FLOW_INPUT=$(2) $(PNR_RUN) -log $(SLICE_DIR)/$(3).log $(SLICE_SCRIPTS)/eco.tcl
+
+$(SLICE_DIR)/10_eco_fast.odb: $(SLICE_DIR)/9_detail_route.odb $(SLICE_SCRIPTS)/eco.tcl
+	$(call SLICE_ECO,fast,9_detail_route,10_eco_fast)
+
+$(SLICE_DIR)/11_eco_slow.odb: $(SLICE_DIR)/10_eco_fast.odb $(SLICE_SCRIPTS)/eco.tcl
+	$(call SLICE_ECO,slow,10_eco_fast,11_eco_slow)
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/11_eco_slow.odb $(SLICE_SCRIPTS)/final.tcl
+	$(call SLICE_TIMED,11_eco_slow,final,final)
 
 # The bank macros have no layout in the kit and stay empty cells in the GDS
 SLICE_MACRO     = fakeram_256x64

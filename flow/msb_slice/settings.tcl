@@ -35,7 +35,10 @@ set pin_edge_margin    2.0
 # Power grid
 # =============================================================================
 set rail_width         0.018
-set strap_m5           {width 0.12  spacing 0.072 pitch 5.4 offset 1.000}
+# The M5 straps start 1.3 um into the core, so that none crosses the pin
+# edge of an east macro at 65.738 um: a strap there put its M4 vias 38 nm
+# from the wire ends at the macro pins, under the 40 nm of M4.S.2.
+set strap_m5           {width 0.12  spacing 0.072 pitch 5.4 offset 1.300}
 set strap_m6           {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set supply_pin_layer   M6
 
@@ -71,6 +74,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set setup_margin       20
 set hold_margin        9
 set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# The ECO on the extracted routed layout repairs hold below 8 ps at each
+# corner on its own, and may spend setup down to 10 ps
+set eco_setup_margin   10
+set eco_hold_margin    8
 
 # =============================================================================
 # Routing

@@ -1,0 +1,120 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : hold repair on the extracted routed layout, one corner a session
+# -----------------------------------------------------------------------------
+# The SDC counts the port budgets from the registers' mean clock arrival,
+# through a reference register that it picks when it is read. With the slow
+# and the fast corner in one session, one register stands for both, and at
+# the fast corner it clocked 15 ps later than the mean that sign-off finds
+# with that corner alone, so the flow passed input hold paths that
+# sign-off failed. This stage therefore runs with one corner loaded
+# (FLOW_CORNERS), reads the SDC there, and repairs what that corner misses.
+# Only the cells that the repair adds or resizes move, and only the nets
+# whose pins changed are routed again. ECO_STAGE names the database that
+# it writes.
+source [file dirname [info script]]/load.tcl
+
+set block [ord::get_db_block]
+set stage $::env(ECO_STAGE)
+if {[llength $corners] != 1} {
+  utl::error FLW 40 "the ECO runs with one corner loaded, not $corners"
+}
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# =============================================================================
+# Extracted parasitics
+# =============================================================================
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$stage.before.spef
+read_spef $out/$stage.before.spef
+
+# The SDC picks its reference register from the clock arrivals that it
+# sees when it is read, so it is read once the extracted wires are.
+# Read before them, it chose a register 20 ps later than sign-off did.
+set ::clock_tree_built 1
+read_sdc $sdc
+
+source [file dirname [info script]]/report.tcl
+report_stage $stage.before
+
+# =============================================================================
+# Repair
+# =============================================================================
+remove_fillers
+
+# Pins of every signal net, each with its cell's master and place
+proc net_states {} {
+  global block
+  set states [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
+    }]
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+set before [net_states]
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
+
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The router takes up every net whose pins changed, moved or are new, so
+# their old wires are destroyed first.
+set after   [net_states]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
+puts "eco $stage: $touched nets new or changed, $removed removed"
+
+global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
+
+# =============================================================================
+# Routes and fill
+# =============================================================================
+detailed_route \
+  -output_drc $out/$stage.drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_routing_layer \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $out/$stage.odb
