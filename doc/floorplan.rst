@@ -131,6 +131,13 @@ M6         Straps, pins   0.288       5.4         M5
 
 Each strap is a VDD and VSS pair. The M5 straps run over the macros, whose
 blockages end at M4, and join the macro stripes through M4 to M5 vias.
+The first M5 strap stands 1.3 um into the core. At 1.0 um, as first
+drawn, a VDD strap crossed the pin edge of each east macro, and its M4
+via enclosures stood 38 nm from the wire ends at the macro's signal pins,
+under the 40 nm of rule M4.S.2. The top's first sign-off found 24 such
+markers in the GDS of the four slices (the slice's own deck had run on
+windows that missed them). Now the nearest via lies 0.29 um from the
+pins.
 
 5 Scan
 ======
@@ -249,6 +256,19 @@ Hold, fakeram pins  50 ps    The macro's own hold time, at every corner
 
 The routed slice therefore keeps 4 to 6 ps of hold at the fast corner,
 which is what the top's flat timing takes from it.
+
+The SDC counts the port delays from a reference register whose clock
+arrives at the mean, and it picks that register from the arrivals that it
+sees when it is read. With both corners in one session one register
+stands for both, and sign-off, which times each corner on its own, chose
+one that clocked about 20 ps earlier at the fast corner. The routed slice
+therefore passed hold in the flow and missed it at sign-off by 16.7 ps at
+102 ends, all inputs. Two ECO stages follow detailed routing, each with
+one corner loaded, the fast one first: each extracts the routed wires,
+reads the SDC after the extracted parasitics, repairs hold below 8 ps
+with at most 10 ps of setup spent, and routes again only the nets whose
+pins changed. In the routed slice the fast ECO added 458 hold cells and
+the slow one none, and sign-off then read +7.2 ps of hold.
 
 Hold repair may use the ``HB`` delay cells, which synthesis may not. About
 3,200 cells on hold paths are added in all. Nearly half of them sit between
