@@ -32,3 +32,5 @@ R5,msb_slice,depth 6 RTL,6,final (scan_en case analysis; sign-off PASS),0,0,169.
 R6,msb_slice,depth 6 RTL,6,final (hold margin 9 ps; sign-off PASS),0,0,168.4,5.6,0,0,2858.1,14919,0.555,slice_routed.rst
 T1,tungsten_msb,top RTL with 12 clk chains,6,global placement,-99.9,-171.9,-99.9,19.2,-,-,6802.7,35385,0.529,top_first_placement.rst
 T2,tungsten_msb,top RTL with 12 clk chains,6,detailed placement,0,0,72.9,18.9,-,-,7016.4,37382,0.531,top_first_placement.rst
+R7,msb_slice,depth 6 RTL,6,final (M5 straps at 1.3 um; sign-off FAIL hold),0,0,196.7,-1.5,0,0,2765.8,14034,0.549,slice_rerouted.rst
+R8,msb_slice,depth 6 RTL,6,final (hold ECO by corner; sign-off PASS),0,0,192.5,8.2,0,0,2792.9,14492,0.551,slice_rerouted.rst
