@@ -89,7 +89,7 @@ TOP_TIMED       = $(TOP_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT=$(1) $(PNR_RUN)
 top-cts: $(TOP_DIR)/8_repair_timing.checked
 top-groute: $(TOP_DIR)/9_global_route.checked
 top-route: $(TOP_DIR)/10_detail_route.odb
-top-eco: $(TOP_DIR)/11_eco.odb
+top-eco: $(TOP_DIR)/12_eco_slow.odb
 top-final: $(TOP_DIR)/final.checked
 top-gds: $(TOP_DIR)/final.gds
 
@@ -105,13 +105,19 @@ $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_repair_timing.checked $(TOP_SCRIPTS)
 $(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/9_global_route.checked $(TOP_SCRIPTS)/detail_route.tcl
 	$(call TOP_TIMED,9_global_route,10_detail_route,detail_route)
 
-# The last hold misses are repaired on the extracted wires, and only the
-# nets that the repair touched are routed again
-$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_detail_route.odb $(TOP_SCRIPTS)/eco.tcl
-	$(call TOP_TIMED,10_detail_route,11_eco,eco)
+# The last misses are repaired on the extracted wires with one corner
+# loaded, the fast one first, as sign-off times them, and only the nets
+# that the repair touched are routed again
+TOP_ECO         = $(TOP_ENV) FLOW_CORNERS=$(1) ECO_STAGE=$(3) FLOW_INPUT=$(2) $(PNR_RUN) -log $(TOP_DIR)/$(3).log $(TOP_SCRIPTS)/eco.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/11_eco.odb $(TOP_SCRIPTS)/final.tcl
-	$(call TOP_TIMED,11_eco,final,final)
+$(TOP_DIR)/11_eco_fast.odb: $(TOP_DIR)/10_detail_route.odb $(TOP_SCRIPTS)/eco.tcl
+	$(call TOP_ECO,fast,10_detail_route,11_eco_fast)
+
+$(TOP_DIR)/12_eco_slow.odb: $(TOP_DIR)/11_eco_fast.odb $(TOP_SCRIPTS)/eco.tcl
+	$(call TOP_ECO,slow,11_eco_fast,12_eco_slow)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/12_eco_slow.odb $(TOP_SCRIPTS)/final.tcl
+	$(call TOP_TIMED,12_eco_slow,final,final)
 
 # The top's macros have no layout in the kit and stay empty cells, as do
 # the slices' own macros inside the slice GDS
@@ -146,8 +152,8 @@ $(TOP_DIR)/views/tungsten_msb_%.lib: $(TOP_DIR)/final.checked $(TOP_VIEW_SDC) $(
 	  $(PNR_RUN) -log $(TOP_DIR)/views/$*.log $(TOP_SCRIPTS)/abstract.tcl
 	grep -q 'cell *( *"\?tungsten_msb"\? *)' $@
 
-# Feed points of the drop analysis, one a supply bump, as lines for the
-# [power] table of the sign-off configuration
+# Feed points of the drop analysis along the pads of the supply bumps, as
+# lines for the [power] table of the sign-off configuration
 TOP_SOURCES     = $(TOP_DIR)/power_sources.toml
 
 .PHONY: top-power-sources
@@ -155,6 +161,11 @@ top-power-sources: $(TOP_SOURCES)
 
 $(TOP_SOURCES): $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/power_sources.tcl
 	$(TOP_ENV) FLOW_INPUT=final SOURCES_OUT=$@ $(PNR_RUN) -log $(TOP_DIR)/power_sources.log $(TOP_SCRIPTS)/power_sources.tcl
+
+# The feed points go into the sign-off configuration, which is committed
+.PHONY: top-power-config
+top-power-config: $(TOP_SOURCES)
+	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml
 
 # Chains are traced from the stitch on. The grid is traced where cells
 # stand legally on their rows, which is not so after global placement.

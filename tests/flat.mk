@@ -17,7 +17,7 @@ FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 FLAT_SLICE_SPEF    ?= $(SLICE_DIR)/views/msb_slice_slow.spef $(SLICE_DIR)/views/msb_slice_fast.spef
 FLAT_FUNC_SDC      := constraints/tungsten_msb.func.sdc
 FLAT_SHIFT_SDC     := constraints/tungsten_msb.shift.sdc
-FLAT_SIGNOFF       ?= $(BUILD)/signoff/slice_slack/report.json
+FLAT_SIGNOFF       ?= $(BUILD)/signoff/msb_slice/report.json
 
 # $(call flat_run,WORK,TOP_NETLIST,SLICE_SPEF,MODES,CORNERS)
 flat_run = python3 tests/flat/flat_timing.py --work $(1) --stage $(FLAT_STAGE) \

@@ -1,12 +1,21 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing repair on the extracted routed layout
+# eco.tcl : timing repair on the extracted routed layout, one corner a session
 # -----------------------------------------------------------------------------
+# The SDC counts the port budgets from the registers' mean clock arrival,
+# through a reference register that it picks when it is read. With the slow
+# and the fast corner in one session, one register stands for both, which
+# at the fast corner need not be the one that sign-off finds with that
+# corner alone. This stage therefore runs with one corner loaded
+# (FLOW_CORNERS) and repairs what that corner misses: hold at both, setup
+# at the slow corner only. ECO_STAGE names the database that it writes.
 source [file dirname [info script]]/load.tcl
 
 set block [ord::get_db_block]
+set stage $::env(ECO_STAGE)
+if {[llength $corners] != 1} {
+  utl::error FLW 40 "the ECO runs with one corner loaded, not $corners"
+}
 
-set ::clock_tree_built 1
-read_sdc $sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,17 +23,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # =============================================================================
 # Extracted parasitics
 # =============================================================================
-# Each corner reads the SPEF on its own. Read once for all corners, the
-# fast corner's hold came out several ps off.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/11_eco.before.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/11_eco.before.spef
-}
+write_spef $out/$stage.before.spef
+read_spef $out/$stage.before.spef
+
+# The SDC picks its reference register from the clock arrivals that it
+# sees when it is read, so it is read once the extracted wires are.
+# Read before them, it chose a register 20 ps later than sign-off did.
+set ::clock_tree_built 1
+read_sdc $sdc
 
 source [file dirname [info script]]/report.tcl
-report_stage 11_eco.before
+report_stage $stage.before
 
 # =============================================================================
 # Repair
@@ -62,7 +73,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set held_nets [get_nets $scan_en_nets]
 set_dont_touch $held_nets
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$corners eq "slow"} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
 unset_dont_touch $held_nets
@@ -91,15 +104,15 @@ dict for {name pins} $after {
   incr touched
 }
 set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
-puts "eco: $touched nets new or changed, $removed removed"
+puts "eco $stage: $touched nets new or changed, $removed removed"
 
-global_route -end_incremental -congestion_report_file $out/11_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
 
 # =============================================================================
 # Routes and fill
 # =============================================================================
 detailed_route \
-  -output_drc $out/11_eco.drc.rpt \
+  -output_drc $out/$stage.drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_routing_layer \
   -droute_end_iter $route_iterations \
@@ -109,4 +122,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $out/11_eco.odb
+write_db $out/$stage.odb

@@ -194,6 +194,37 @@ set macro_stack_ly [expr {$macro_y + $macro_height + $macro_gap}]
 # =============================================================================
 # Rows and taps
 # =============================================================================
+# The slices' north edges carry over 700 pins each, which leave on M3 and
+# M5 into the band. Cells in the first rows above the slice row took the
+# tracks that those pins need, and detailed routing then failed to close
+# there, so the rows of a strip above the slice row are cut back to the
+# two columns.
+set strip_lx [expr {round($row_lx * $dbu) - round($slice_halo * $dbu)}]
+set strip_ux [expr {round($row_ux * $dbu) + round($slice_halo * $dbu)}]
+set strip_ly [expr {round(($row_ly + $slice_height) * $dbu)}]
+set strip_uy [expr {$strip_ly + round($slice_pin_escape * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $strip_uy || [$box yMax] <= $strip_ly} {
+    continue
+  }
+  set name    [$row getName]
+  set site    [$row getSite]
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set lx      [$box xMin]
+  set ux      [$box xMax]
+  set y       [$box yMin]
+  odb::dbRow_destroy $row
+  if {$strip_lx > $lx} {
+    odb::dbRow_create $block ${name}_west $site $lx $y $orient HORIZONTAL [expr {($strip_lx - $lx) / $spacing}] $spacing
+  }
+  if {$ux > $strip_ux} {
+    set east [expr {$lx + int(ceil(double($strip_ux - $lx) / $spacing)) * $spacing}]
+    odb::dbRow_create $block ${name}_east $site $east $y $orient HORIZONTAL [expr {($ux - $east) / $spacing}] $spacing
+  }
+}
+
 # Rows stop a halo short of every slice and macro. Pieces too short for a
 # tap are dropped, which clears the channels of rows.
 tapcell -distance $tap_distance \

@@ -47,9 +47,24 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 # =============================================================================
 # East macros
 # =============================================================================
-# The macros bring their supply on M4 stripes, which the core M5 straps cross
-define_pdn_grid -name macros -macro -cells $macro_master -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+# The macros bring their supply on M4 stripes. The core pitch crossed each
+# macro with two M5 and two M6 straps a net, and the drop through these
+# alone was about 20 mV, so the macros get M5 and M6 straps of their own
+# at a tenth and a fifth of the core pitch. With those, one core M7 strap a
+# net still carried a macro's 6.4 mA up to M8 and left 11 mV at the macro,
+# so the macro grid has three M7 straps a net, joined to the core M8.
+define_pdn_grid -name macros -macro -cells $macro_master -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+foreach {layer strap} [list M5 $macro_strap_m5 M6 $macro_strap_m6 M7 $macro_strap_m7] {
+  add_pdn_stripe -grid macros -layer $layer \
+    -width   [dict get $strap width] \
+    -spacing [dict get $strap spacing] \
+    -pitch   [dict get $strap pitch] \
+    -offset  [dict get $strap offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

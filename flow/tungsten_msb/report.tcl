@@ -199,21 +199,28 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Each slice's clock pin plus the view's latest internal latency, against
-# the mean arrival at the top's registers
+# Each slice's clock pin plus the view's latest internal latency, and each
+# macro's clock pin, against the mean arrival at the top's registers
 proc report_balance {stage} {
-  global out corners corner_libraries
+  global out corners corner_libraries slice_master macro_master
   set file [open $out/$stage.balance w]
-  puts $file [format "%-6s %-9s %9s %9s %9s %9s %9s %9s" corner slice top_mean pin slew view_min view_max balance]
+  puts $file [format "%-6s %-28s %9s %9s %9s %9s %9s %9s" corner block top_mean pin slew view_min view_max balance]
   foreach corner $corners {
     set top_mean [mean_clock_arrival clk $corner]
-    foreach slice [lsort [lmap cell [get_cells -filter "ref_name == $::slice_master" *] { get_full_name $cell }]] {
-      set pin   [get_pins $slice/clk]
-      set at    [clock_arrival $pin $corner]
-      set slew  [get_property $pin slew_max_rise]
+    foreach slice [lsort [lmap cell [get_cells -filter "ref_name == $slice_master" *] { get_full_name $cell }]] {
+      set pin  [get_pins $slice/clk]
+      set at   [clock_arrival $pin $corner]
+      set slew [get_property $pin slew_max_rise]
       lassign [slice_insertion [dict get $corner_libraries $corner] $slew] view_min view_max
-      puts $file [format "%-6s %-9s %9.1f %9.1f %9.1f %9.1f %9.1f %+9.1f" $corner $slice \
+      puts $file [format "%-6s %-28s %9.1f %9.1f %9.1f %9.1f %9.1f %+9.1f" $corner $slice \
         $top_mean $at $slew $view_min $view_max [expr {$at + $view_max - $top_mean}]]
+    }
+    foreach macro [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $macro_master" *] { get_full_name $cell }]] {
+      set pin  [get_pins $macro/clk]
+      set at   [clock_arrival $pin $corner]
+      set slew [get_property $pin slew_max_rise]
+      puts $file [format "%-6s %-28s %9.1f %9.1f %9.1f %9s %9s %+9.1f" $corner $macro \
+        $top_mean $at $slew - - [expr {$at - $top_mean}]]
     }
   }
   close $file

@@ -27,6 +27,10 @@ set tap_distance          25
 # buffers of their scan_en pins.
 set slice_south_gap       3.24
 
+# Above each slice, the halo and twelve rows stay free of cells for the
+# escape routes of the slice pins.
+set slice_pin_escape      5.40
+
 # Slice corners sit on a common multiple of the site and of the M3 and M5
 # pitches, so every copy's pins fall on the top's own tracks.
 set slice_grid            0.432
@@ -68,17 +72,30 @@ set pin_edge_margin       4.0
 # Power grid
 # =============================================================================
 set rail_width            0.018
-set strap_m5              {width 0.120 spacing 0.072 pitch 10.8 offset 2.0}
+# The M5 straps stand at the slice's own pitch of 5.4 um. At 10.8 um the
+# buffers that repair puts on the band wires at the slice pins, about
+# 9 W/mm2 in the first rows above the slices, dropped 6 mV along the rails
+# between two straps. M6 stays at 10.8 um, since its straps take band
+# tracks and a finer pitch made the band and the die taller.
+set strap_m5              {width 0.120 spacing 0.072 pitch 5.4 offset 2.0}
 set strap_m6              {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
 set strap_m7              {width 0.544 spacing 0.160 pitch 10.8 offset 4.0}
-set strap_m8              {width 1.600 spacing 1.000 pitch 21.6 offset 6.0}
-set strap_m9              {width 1.600 spacing 1.000 pitch 21.6 offset 6.0}
+set strap_m8              {width 1.600 spacing 1.000 pitch 10.8 offset 6.0}
+set strap_m9              {width 1.600 spacing 1.000 pitch 10.8 offset 6.0}
+set macro_strap_m5        {width 0.120 spacing 0.072 pitch 1.08 offset 0.54}
+set macro_strap_m6        {width 0.288 spacing 0.096 pitch 2.16 offset 0.54}
+set macro_strap_m7        {width 0.544 spacing 0.160 pitch 5.4 offset 1.08}
+
+# The macro grid keeps the core straps only half the row halo away, so the
+# rails of the last row below a macro still meet an M5 strap.
+set macro_grid_halo       1.08
 set cut_pitch_m6_m7       0.078
 set cut_pitch_m8_m9       0.114
 set supply_pin_layer      M9
 
 # Supply bumps of each rail, as feed points for the drop analysis
-set bump_pitch            43.2
+set bump_pitch            40.0
+set bump_pad              16.0
 
 # =============================================================================
 # Scan
@@ -104,7 +121,7 @@ set clock_wire_layer      M5
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer     BUFx12_ASAP7_75t_L
 set macro_clock_pin       clk
-set macro_clock_buffer    BUFx4_ASAP7_75t_L
+set macro_clock_buffer    BUFx12_ASAP7_75t_L
 
 # =============================================================================
 # Timing repair
@@ -119,7 +136,7 @@ set scan_en_nets          {scan_en scan_en_*}
 # The routed layout is repaired on its extracted wires, where sign-off
 # read hold a few ps better than the flow
 set eco_setup_margin      10
-set eco_hold_margin       5
+set eco_hold_margin       8
 
 # =============================================================================
 # Routing

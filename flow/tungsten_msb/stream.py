@@ -35,7 +35,7 @@ for cell in layout.each_cell():
 
 # Each block's GDS fills its empty cell. The kit's cells are read last and
 # replace the copies that came inside a block, so every standard cell holds
-# exactly the kit's layout.
+# the kit's own layout.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.AddToCell
 for path in blocks.split():
