@@ -11,7 +11,9 @@ OWN_CPUS  ?= 0-3
 # The simulator sizes its thread pool from the CPUs that it may use, so the
 # CPU list is what holds every run to four threads.
 OWN_SIM    = taskset -c $(OWN_CPUS) $(SIM_FILELIST)
-OWN_TIMER  = taskset -c $(OWN_CPUS) $(OPENROAD) -exit -no_init -no_splash -threads 2
+# Power reads the slice netlist under the top, whose instances take their
+# own parasitics by path, which the layout tool's flat database refuses
+OWN_TIMER  = taskset -c $(OWN_CPUS) $(STA) -no_init -no_splash -exit -threads 2
 
 OWN_MODELS       := sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv sim/models/fakeram7_128x64.sv
 OWN_SLICE_MODELS := sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv

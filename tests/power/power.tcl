@@ -38,13 +38,6 @@ foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
 
 # =============================================================================
 # Design and parasitics
