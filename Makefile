@@ -75,13 +75,15 @@ handoff: slice-gds top-gds
 # Sign-off
 # =============================================================================
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the slice first, then the project's own checks. Every step runs,
-# and the target fails at the end if one did.
+# level, the slice first, then the project's own checks. The committed feed
+# points must be those of the layout just built. Every step runs, and the
+# target fails at the end if one did.
 OWN_CHECKS     := scan-shift-slice scan-shift-top reset-x idle-power flat-timing latency check-shape
 
 .PHONY: signoff
-signoff: handoff
+signoff: handoff $(TOP_SOURCES)
 	@status=0; \
+	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml --check || status=1; \
 	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \

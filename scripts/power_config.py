@@ -3,23 +3,27 @@
 # power_config.py : write the feed points of the supply bumps into a sign-off
 #                   configuration
 # -----------------------------------------------------------------------------
-# Usage: power_config.py SOURCES CONFIG
+# Usage: power_config.py SOURCES CONFIG [--check]
 #
 # SOURCES holds a comment line and one 'sources.NET = [...]' line a supply
 # net, as written from the routed layout. Each such line of the [power]
 # table of CONFIG is replaced by the generated one, and the comment above
 # the table names the bump arrangement. The script stops if a net of
 # SOURCES has no line in CONFIG or CONFIG has a net that SOURCES lacks, so
-# that no stale feed point survives.
+# that no stale feed point survives. With --check, CONFIG is left as it is
+# and the script fails if its feed points differ from those of SOURCES.
 import re
 import sys
 
 
 def main() -> int:
-    if len(sys.argv) != 3:
-        print("usage: power_config.py SOURCES CONFIG", file=sys.stderr)
+    arguments = sys.argv[1:]
+    check = "--check" in arguments
+    arguments = [argument for argument in arguments if argument != "--check"]
+    if len(arguments) != 2:
+        print("usage: power_config.py SOURCES CONFIG [--check]", file=sys.stderr)
         return 2
-    sources_path, config_path = sys.argv[1:]
+    sources_path, config_path = arguments
     with open(sources_path) as handle:
         lines = handle.read().splitlines()
     comment = [line for line in lines if line.startswith("#")]
@@ -56,6 +60,14 @@ def main() -> int:
     if missing:
         print(f"power_config: {config_path} has no sources line for {', '.join(missing)}", file=sys.stderr)
         return 1
+    if check:
+        stale = sorted(net for net in generated if generated[net] not in config)
+        if stale:
+            print(f"power_config: the feed points of {', '.join(stale)} in {config_path} differ from {sources_path}",
+                  file=sys.stderr)
+            return 1
+        print(f"power_config: {config_path} holds the feed points of {sources_path}")
+        return 0
     with open(config_path, "w") as handle:
         handle.write("\n".join(out) + "\n")
     for net in sorted(generated):
