@@ -34,3 +34,12 @@ T1,tungsten_msb,top RTL with 12 clk chains,6,global placement,-99.9,-171.9,-99.9
 T2,tungsten_msb,top RTL with 12 clk chains,6,detailed placement,0,0,72.9,18.9,-,-,7016.4,37382,0.531,top_first_placement.rst
 R7,msb_slice,depth 6 RTL,6,final (M5 straps at 1.3 um; sign-off FAIL hold),0,0,196.7,-1.5,0,0,2765.8,14034,0.549,slice_rerouted.rst
 R8,msb_slice,depth 6 RTL,6,final (hold ECO by corner; sign-off PASS),0,0,192.5,8.2,0,0,2792.9,14492,0.551,slice_rerouted.rst
+T3,tungsten_msb,top RTL with 12 clk chains,6,final (first route),-9.5,-,-9.5,0.1,0,0,-,-,-,top_routed.rst
+T4,tungsten_msb,top RTL with 12 clk chains,6,final (repair order),0,0,19.6,-7.1,0,0,-,-,-,top_routed.rst
+T5,tungsten_msb,top RTL with 12 clk chains,6,final (ECO on extracted wires; sign-off FAIL gatesim crossings drc ir),0,0,19.6,6.5,0,0,-,-,-,top_routed.rst
+T6,tungsten_msb,top RTL with 12 clk chains,6,detailed route (2307 violations left),-,-,-,-,0,2307,-,-,-,top_routed.rst
+T7,tungsten_msb,top RTL with 12 clk chains,6,final (strip above the slice row),0,0,44.7,5.3,0,0,7605.5,44877,0.535,top_routed.rst
+T12,tungsten_msb,top RTL with 12 clk chains,6,global route (slice abstract of R7),0,0,26.2,9.0,0,-,7630.8,46001,0.535,top_routed.rst
+T13,tungsten_msb,top RTL with 12 clk chains,6,final (slice of R8; ECO by corner),0,0,70.3,8.1,0,0,7685.0,46303,0.536,top_routed.rst
+T14,tungsten_msb,top RTL with 12 clk chains,6,final (M5 and M6 at 5.4 um; sign-off FAIL ir),0,0,43.6,5.6,0,0,7715.1,46517,0.526,top_routed.rst
+T15,tungsten_msb,top RTL with 12 clk chains,6,final (M6 at 10.8 um; sign-off all checks pass),0,0,33.8,8.1,0,0,7652.0,45473,0.535,top_routed.rst
