@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Die outline at RTL freeze: 84.618 x 188.46 um, its core at 53%
+# utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 15948

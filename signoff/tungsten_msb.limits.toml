@@ -82,3 +82,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_meshlet_cycles"
 max = 210
+
+# Die outline at RTL freeze: 523.26 x 261.63 um (2:1), built on slices
+# whose core gives 53% utilization at start, with the band and strip above
+[[goal]]
+figure = "die_area_um2"
+max = 136901
