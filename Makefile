@@ -15,6 +15,8 @@ include tests/own.mk
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= $(shell nproc)
 SIGNOFF_OUT    := $(BUILD)/signoff
+# Extra arguments for the whole runs of make signoff, such as --record
+SIGNOFF_ARGS   ?=
 
 .DEFAULT_GOAL  := ci
 
@@ -84,8 +86,8 @@ OWN_CHECKS     := scan-shift-slice scan-shift-top reset-x idle-power flat-timing
 signoff: handoff $(TOP_SOURCES)
 	@status=0; \
 	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml --check || status=1; \
-	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
