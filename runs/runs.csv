@@ -12,7 +12,7 @@ P4,msb_slice,current slice RTL,4,global placement,0,0,170.1,-6.5,0.098 (density)
 P5,msb_slice,current slice RTL,4,detailed placement,0,0,75.2,-6.6,0 (trial global route),-,2070.3,10002,0.537,slice_first_placement.rst
 P6,msb_slice,current slice RTL,6,global placement,0,0,167.6,-9.0,0.098 (density),-,2560.2,11259,0.536,slice_first_placement.rst
 P7,msb_slice,current slice RTL,6,detailed placement,0,0,92.1,-8.9,-,-,2588.4,11532,0.538,slice_first_placement.rst
-T1,tungsten_msb,first top RTL,4,synthesis,0,0,13 (estimate),-,-,-,5499.7,30337,-,top_first_synthesis.rst
+TS1,tungsten_msb,first top RTL,4,synthesis,0,0,13 (estimate),-,-,-,5499.7,30337,-,top_first_synthesis.rst
 E1,msb_slice,current slice RTL,4,early sign-off (FAIL sdc),-,-,-,-,-,-,-,-,-,constraints_early.rst
 E2,msb_slice,current slice RTL,4,early sign-off (PARTIAL),-,-,-,-,-,-,-,-,-,constraints_early.rst
 E3,tungsten_msb,first top RTL,4,early sign-off (FAIL exceptions),-,-,-,-,-,-,-,-,-,constraints_early.rst

@@ -2,9 +2,9 @@
 .. top_first_synthesis.rst : first top synthesis with the slices as boxes
 .. ----------------------------------------------------------------------------
 
-===================================
-Run T1: First Top Synthesis
-===================================
+====================================
+Run TS1: First Top Synthesis
+====================================
 
 1 Result
 ========

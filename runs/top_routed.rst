@@ -19,8 +19,10 @@ read the final DEF and GDS with ``--only`` runs of a few checks, each with
 its own output folder, and the last layout with a whole run. The routed
 top of run T15 is shown in ``tungsten_msb_routed.png``.
 
-Runs T3 to T11 used the first routed slice (run R6), runs T12 and T13 the
-slice of run R7 and R8, and runs T14 and T15 that of run R8.
+Runs T3 to T7 used the first routed slice (run R6), runs T12 and T13 the
+slice of run R7 and R8, and runs T14 and T15 that of run R8. The names T8
+to T11 went to layouts between runs T7 and T12 whose figures were not kept.
+No record or result rests on them. The first top synthesis is run TS1.
 
 2 Causes and Fixes
 ==================
