@@ -18,9 +18,12 @@ FLAT_SLICE_SPEF    ?= $(SLICE_DIR)/views/msb_slice_slow.spef $(SLICE_DIR)/views/
 FLAT_FUNC_SDC      := constraints/tungsten_msb.func.sdc
 FLAT_SHIFT_SDC     := constraints/tungsten_msb.shift.sdc
 FLAT_SIGNOFF       ?= $(BUILD)/signoff/msb_slice/report.json
+# Port budgets count from the reference pins of the top's own sign-off
+FLAT_REFERENCE     ?= $(BUILD)/signoff/tungsten_msb/timing
 
-# $(call flat_run,WORK,TOP_NETLIST,SLICE_SPEF,MODES,CORNERS)
+# $(call flat_run,WORK,TOP_NETLIST,SLICE_SPEF,MODES,CORNERS[,REFERENCE])
 flat_run = python3 tests/flat/flat_timing.py --work $(1) --stage $(FLAT_STAGE) \
+  --reference $(foreach mode,func shift,$(mode)=$(if $(6),$(6),$(FLAT_REFERENCE))/$(mode)) \
   --platform $(PLATFORM_DIR) --views $(SLICE_VIEWS) --instances u_slice0 u_slice1 u_slice2 u_slice3 \
   --top-final $(2) --top-placed $(2) --top-def $(TOP_DIR)/6_detail_place.def --top-spef $(FLAT_TOP_SPEF) \
   --block-netlist $(FLAT_SLICE_NETLIST) --block-spef $(3) \
@@ -72,6 +75,9 @@ flat-cases:
 	@sed -f $(FLAT_CASES)/foreign_pin.sed $(firstword $(FLAT_SLICE_SPEF)) > $(FLAT_CASE_DIR)/foreign_pin.spef
 	@$(call flat_expect,foreign_pin,:Z not found,$(call flat_run,$(FLAT_CASE_DIR)/foreign_pin,$(FLAT_NETLIST), \
 	  $(FLAT_CASE_DIR)/foreign_pin.spef $(FLAT_CASE_DIR)/foreign_pin.spef,func=$(FLAT_FUNC_SDC),SS))
+
+	@$(call flat_expect,missing_reference,missing input: $(FLAT_CASE_DIR)/absent/func/SS,$(call flat_run, \
+	  $(FLAT_CASE_DIR)/missing_reference,$(FLAT_NETLIST),$(FLAT_SLICE_SPEF),func=$(FLAT_FUNC_SDC),SS,$(FLAT_CASE_DIR)/absent))
 
 	@$(call flat_expect,missing_spef,missing input,$(call flat_run,$(FLAT_CASE_DIR)/missing_spef,$(FLAT_NETLIST), \
 	  $(FLAT_CASE_DIR)/absent.spef $(FLAT_CASE_DIR)/absent.spef,func=$(FLAT_FUNC_SDC),SS))

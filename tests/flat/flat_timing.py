@@ -47,6 +47,8 @@ def parse_arguments():
     parser.add_argument("--macros", nargs="+", required=True, help="macros of the top, by Liberty name")
     parser.add_argument("--block-macros", nargs="+", required=True, help="macros of the slice")
     parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE")
+    parser.add_argument("--reference", nargs="*", default=[], metavar="MODE=FOLDER",
+                        help="the top's sign-off timing folder of a mode, whose reference pins the port budgets take")
     parser.add_argument("--release", nargs="*", default=[], metavar="MODE=PORT",
                         help="port whose case analysis a mode drops")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -84,6 +86,42 @@ def release_ports(source, target, ports):
     if ports:
         raise SystemExit(f"flat timing: FAIL, {source} holds no case analysis on {', '.join(ports)}")
     Path(target).write_text("".join(kept))
+
+
+# The top's sign-off sees each slice as a block, so the mean clock arrival
+# that its port budgets count from is taken over the top's own registers. Read
+# flat, the slices' registers would move that mean, and with it every port
+# budget. A mode with a sign-off folder takes, at each corner, the reference
+# pin of each clock that sign-off chose there.
+REFERENCE_PIN = re.compile(r"-clock \[get_clocks \{(\S+?)\}\].*?-reference_pin \[get_pins \{(\S+?)\}\]")
+MEAN_ARRIVAL = re.compile(r"\[at_mean_arrival\s+(\w+)\]")
+
+
+def reference_pins(sdc):
+    pins = {}
+    for clock, pin in REFERENCE_PIN.findall(Path(sdc).read_text()):
+        pins.setdefault(clock, set()).add(pin)
+    conflicts = {clock: found for clock, found in pins.items() if len(found) > 1}
+    if conflicts:
+        raise SystemExit(f"flat timing: FAIL, {sdc} gives {', '.join(conflicts)} more than one reference pin")
+    return {clock: found.pop() for clock, found in pins.items()}
+
+
+def fix_references(source, target, effective):
+    if not Path(effective).is_file():
+        raise SystemExit(f"flat timing: FAIL, missing input: {effective}")
+    pins = reference_pins(effective)
+    text = Path(source).read_text()
+    clocks = set(MEAN_ARRIVAL.findall(text))
+    if not clocks:
+        raise SystemExit(f"flat timing: FAIL, {source} takes no port budget from at_mean_arrival")
+    missing = sorted(clocks - set(pins))
+    if missing:
+        raise SystemExit(f"flat timing: FAIL, {effective} names no reference pin for {', '.join(missing)}")
+    text = MEAN_ARRIVAL.sub(lambda found: f"[list -clock {found.group(1)} -reference_pin "
+                            f"[get_pins {{{pins[found.group(1)]}}}]]", text)
+    Path(target).write_text(text)
+    return pins
 
 
 # =============================================================================
@@ -188,6 +226,11 @@ def main():
         mode, _, sdc = entry.partition("=")
         modes[mode] = sdc
 
+    references = {}
+    for entry in arguments.reference:
+        mode, _, folder = entry.partition("=")
+        references[mode] = folder
+
     released = {}
     for entry in arguments.release:
         mode, _, port = entry.partition("=")
@@ -221,6 +264,18 @@ def main():
         release_ports(modes[mode], copy, ports)
         modes[mode] = str(copy)
 
+    # Port budgets from the top's reference pins, one copy a mode and corner
+    constraints = {}
+    chosen = {}
+    for mode in modes:
+        for corner in arguments.corners:
+            constraints[(mode, corner)] = modes[mode]
+            if mode in references:
+                copy = inputs / f"{arguments.top}.{mode}.{corner}.sdc"
+                chosen[(mode, corner)] = fix_references(modes[mode], copy,
+                                                        Path(references[mode]) / corner / "effective.sdc")
+                constraints[(mode, corner)] = str(copy)
+
     environment = dict(os.environ, FLAT_PLATFORM=arguments.platform, FLAT_VIEWS=arguments.views,
                        FLAT_TOP=arguments.top, FLAT_BLOCK=arguments.block,
                        FLAT_INSTANCES=" ".join(arguments.instances),
@@ -253,7 +308,7 @@ def main():
         folder = work / f"{mode}_{corner}"
         folder.mkdir(exist_ok=True)
         top_spef, block_spef = spefs[corner]
-        settings = dict(environment, FLAT_CORNER=corner, FLAT_SDC=str(Path(modes[mode]).resolve()),
+        settings = dict(environment, FLAT_CORNER=corner, FLAT_SDC=str(Path(constraints[(mode, corner)]).resolve()),
                         FLAT_TOP_NETLIST=top_netlist, FLAT_BLOCK_NETLIST=arguments.block_netlist,
                         FLAT_TOP_SPEF=str(top_spef), FLAT_BLOCK_SPEF=str(block_spef),
                         FLAT_CLOCKS="propagated" if stage == "final" else "ideal", FLAT_OUT=str(folder))
@@ -327,6 +382,11 @@ def main():
     lines.append(f"Slice netlist: {arguments.block_netlist}")
     for mode, ports in released.items():
         lines.append(f"Mode {mode}: read without the case analysis on {', '.join(ports)}.")
+    for (mode, corner), pins in sorted(chosen.items()):
+        listed = ", ".join(f"{clock} from {pin}" for clock, pin in sorted(pins.items()))
+        lines.append(f"Port budgets, {mode} at {corner}: the top's sign-off reference pins, {listed}.")
+    if not chosen:
+        lines.append("Port budgets: the mean clock arrival over every register, the slices' too.")
     lines.append("")
 
     worst_slack = lambda key: worst[key][0] if key in worst else None

@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------------
+.. flat_hold.rst : flat timing against the top's sign-off, hold
+.. ----------------------------------------------------------------------------
+
+==========================================
+Flat Timing Against the Top's Sign-off
+==========================================
+
+1 Difference
+============
+
+The top's sign-off of run T15 gave +15.8 ps of hold at SS and +6.8 ps at
+FF. Flat timing of the same layout, with both netlists and the parasitics
+of every slice copy, gave +0.3 ps and +1.2 ps. The worst flat path at SS
+ran from the shader input ``wr2_index[1]`` to
+``u_ingress_port2.port_entry[132]``, inside the top, and the top's
+sign-off reported the same path as its own worst. The two reports are
+compared below, in ps.
+
+===============================  ==================  ==================
+Item                             Top sign-off        Flat
+===============================  ==================  ==================
+Reference register of the        ``u_slot_allocator  ``u_slice3/u_bank2
+port budgets                     .slot_prim_address  .u_queue.entry_data
+                                 [181]``             [4][74]``
+Clock arrival at the reference   339.2               320.6
+Data arrival at the D pin        418.8               400.6
+Clock arrival at the capture     389.4               386.7
+Uncertainty and library hold     8.0 + 5.6           8.0 + 5.7
+Slack                            +15.8               +0.3
+===============================  ==================  ==================
+
+The shader inputs have a minimum input delay of 0, counted from the mean
+clock arrival at the registers. The top's sign-off reads each slice as a
+block, so the mean is taken over the top's own registers, and the register
+nearest it clocks at 339.2 ps. Read flat, the 19,080 slice registers join
+the mean, and the register chosen was a slice register at 320.6 ps. Every
+input then launched 18.6 ps earlier, which took that much from the hold
+slack of every input path. Derates, uncertainty and the clock tree were
+the same in both. The rest, 2.7 ps at the capture clock, comes from the
+parasitics. Flat timing reads the flow's extraction of the top, and the
+sign-off reads its own.
+
+2 Fix
+=====
+
+The flat view was wrong. The port budgets are the top's contract with the
+cluster, and the top's sign-off fixes the register that they count from at
+each corner. Flat timing now takes those registers from the effective SDC
+of the top's sign-off for each mode and corner, and fails if it cannot
+find them (case ``missing_reference``). The two views then differ only in
+their model of the slices and in their parasitics.
+
+3 Result
+========
+
+``make flat-timing`` was run again on the layouts of runs T15 and R8 with
+the reference registers of the top's whole sign-off on T15. The worst
+slack in ps is listed below.
+
+=====  ======  =====  ============  ===========  ==========
+Mode   Corner  Check  Top sign-off  Flat before  Flat after
+=====  ======  =====  ============  ===========  ==========
+func   SS      hold   +15.8         +0.3         +16.9
+func   FF      hold   +6.8          +1.2         +8.1
+func   SS      setup  +53.7         +35.1        +35.1
+func   FF      setup  +232.7        +239.9       +232.5
+=====  ======  =====  ============  ===========  ==========
+
+Flat hold is now within 1.3 ps of the top's sign-off at both corners, and
+its margin is positive for the same reason as the sign-off's. Inside the
+slices, flat hold equals the slice's own flow timing to 0.1 ps.
+
+.. code-block:: text
+
+   Port budgets, func at SS: the top's sign-off reference pins, clk from u_slot_allocator.slot_prim_address[181]$_DFFE_PP_/CLK, pclk from u_apb.read_data_q[13]$_DFFE_PP_/CLK.
+   func   SS      hold   +16.9    +16.9    +20.2    +65.4
+   func   FF      hold   +8.1     +8.1     +8.2     +16.1
+
+4 Open
+======
+
+Flat setup at SS is 18.6 ps below the top's sign-off. Its worst path runs
+from ``u_slice3/u_input0.credit_q`` out of the slice to the enable of the
+crossbar's clock gate, at +35.1 ps flat. The top's sign-off times the same
+path through the slice's SS view at +61.0 ps, so the view reads this
+output about 26 ps faster than the slice's netlist does. The flat margin
+stays positive, and the cause has not been traced.
