@@ -21,7 +21,7 @@ OWN_SLICE_MODELS := sim/models/ICGx1_ASAP7_75t_L.sv sim/models/fakeram_256x64.sv
 # Cell models for one or more netlists: $(call cell_models,OUT,NETLISTS)
 cell_models = python3 tests/scan/cell_models.py $(2) --platform $(PLATFORM_DIR) --models $(OWN_MODELS) --out $(1)
 
-.PHONY: scan-shift-slice scan-shift-top reset-x idle-power own-cases
+.PHONY: scan-shift-slice scan-shift-top reset-x idle-power vt-mix own-cases
 
 # =============================================================================
 # Scan shift
@@ -102,6 +102,19 @@ idle-power:
 	  --log $(POWER_DIR)/bench.log --limit $(POWER_LIMIT) --work $(POWER_DIR)
 
 # =============================================================================
+# Vt mix
+# =============================================================================
+# The routed netlists of the top and the slice, and the whole block with
+# every copy of the slice
+VT_TOP_NETLIST   ?= $(TOP_DIR)/final.v
+VT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+
+vt-mix:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/checks/vt_mix.py --top $(VT_TOP_NETLIST) --block $(VT_SLICE_NETLIST) \
+	  --platform $(PLATFORM_DIR) --report $(OWN_DIR)/vt_mix.rpt
+
+# =============================================================================
 # Bad inputs
 # =============================================================================
 # Each case is prepared first, and must then make its check fail with the
@@ -143,3 +156,4 @@ own-cases:
 	$(call patch_case,reset_top_pa_first,rtl/top/msb_output_stage.sv)
 	@$(call own_expect_failure,$(call case_top,reset_top_pa_first,rtl/top/msb_output_stage.sv),reset_top_pa_first,RESET FAIL .* pa_first = x)
 	@$(call own_expect_failure,$(call case_power,power_idle_busy),power_idle_busy,idle cell power is .* above 15.0%)
+	@$(call own_expect_failure,python3 scripts/checks/vt_mix.py --top $(OWN_CASES)/slvt_heavy.v --block $(OWN_CASES)/slvt_heavy.v --platform $(PLATFORM_DIR),slvt_heavy,whole block: SLVT share .* above 32%)
