@@ -11,6 +11,7 @@ RESTAMP := $(shell python3 scripts/restamp.py $(BUILD)/.content)
 -include flow/top.mk
 include tests/own.mk
 -include tests/flat.mk
+-include tests/depth.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= $(shell nproc)
