@@ -246,10 +246,30 @@ load enables.
 =============================
 
 The requirements estimated about 22,000 instances per slice and 14,000 of
-the top's own. The reference model meets the 210-cycle rate at every queue
-depth from 2 to 6, so the depth was set to 6, the one nearest the planned
-slice size. The measured sizes after synthesis at the slow corner replace
-the estimates and are given below.
+the top's own, and planned a write queue depth of 4 within an accepted
+range of 2 to 6. They also expected the rate to fall to one meshlet per
+240 cycles at depth 2. Neither the reference model nor the RTL shows that
+fall. The three figures for depth 2 are compared below. The model and RTL
+figures come from ``make depth-rate`` on commit 85b4a2d.
+
+==========================  ==============  =================================
+Source                      meshlet_cycles  Basis
+==========================  ==============  =================================
+Requirements                240             Stated without its derivation
+Reference model             193.0           Reference workload, 40 meshlets
+RTL testbench               195             Run ``test=workload``, seed 1
+==========================  ==============  =================================
+
+The model gives 193.0 and the RTL 195 at every depth from 2 to 6, so the
+depth does not set the rate under the reference workload. The RTL is 2
+cycles slower because its slot allocator sets a tag's valid flop 2 cycles
+later than the model does, and the first words of each meshlet wait for
+it. The design is held to the limit of 210 cycles in the Interface
+Specification, section 4.2, as measured by the testbench on the RTL.
+Neither the requirements' 240 cycles nor the model's figure is a limit.
+The depth was therefore chosen by size alone and set to 6, the depth
+nearest the planned slice size. The measured sizes after synthesis at the
+slow corner replace the estimates and are given below.
 
 =====================  ============  ======  ==============================
 Level                  Instances     Flops   Largest part
