@@ -155,7 +155,7 @@ slice-eco: $(SLICE_DIR)/11_eco_slow.odb
 slice-final: $(SLICE_DIR)/final.checked
 slice-gds: $(SLICE_DIR)/final.gds
 
-$(SLICE_DIR)/6_clock_tree.odb: $(SLICE_DIR)/5_detail_place.checked $(SLICE_SCRIPTS)/clock_tree.tcl $(SLICE_SCRIPTS)/report.tcl
+$(SLICE_DIR)/6_clock_tree.odb: $(SLICE_DIR)/5_detail_place.checked $(SLICE_SCRIPTS)/clock_tree.tcl flow/scan_order.tcl $(SLICE_SCRIPTS)/report.tcl
 	$(call SLICE_TIMED,5_detail_place,6_clock_tree,clock_tree)
 
 $(SLICE_DIR)/7_repair_timing.odb: $(SLICE_DIR)/6_clock_tree.odb $(SLICE_SCRIPTS)/repair_timing.tcl

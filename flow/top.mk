@@ -93,7 +93,7 @@ top-eco: $(TOP_DIR)/12_eco_slow.odb
 top-final: $(TOP_DIR)/final.checked
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/7_clock_tree.odb: $(TOP_DIR)/6_detail_place.checked $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/report.tcl
+$(TOP_DIR)/7_clock_tree.odb: $(TOP_DIR)/6_detail_place.checked $(TOP_SCRIPTS)/clock_tree.tcl flow/scan_order.tcl $(TOP_SCRIPTS)/report.tcl
 	$(call TOP_TIMED,6_detail_place,7_clock_tree,clock_tree)
 
 $(TOP_DIR)/8_repair_timing.odb: $(TOP_DIR)/7_clock_tree.odb $(TOP_SCRIPTS)/repair_timing.tcl

@@ -106,6 +106,12 @@ detailed_placement
 check_placement -verbose
 
 # =============================================================================
+# Scan chains by clock net
+# =============================================================================
+source [file dirname [info script]]/../scan_order.tcl
+order_scan_chains $block
+
+# =============================================================================
 # Timing with the tree
 # =============================================================================
 # The SDC is read again once the tree stands, so that the port delays count
