@@ -167,6 +167,26 @@ $(TOP_SOURCES): $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/power_sources.tcl
 top-power-config: $(TOP_SOURCES)
 	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml
 
+# Drop at coarser bump pitches, each from the routed top in a run of its own
+PITCHES         ?= 60 80
+PITCH_DIR       := $(BUILD)/pitch
+PITCH_JOBS      ?= 6
+
+.PHONY: top-ir-pitch
+top-ir-pitch: $(foreach pitch,$(PITCHES),$(PITCH_DIR)/ir_$(pitch).done)
+
+$(PITCH_DIR)/sources_%.toml: $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/power_sources.tcl
+	@mkdir -p $(dir $@)
+	$(TOP_ENV) FLOW_INPUT=final BUMP_PITCH=$* SOURCES_OUT=$@ $(PNR_RUN) -log $(PITCH_DIR)/sources_$*.log $(TOP_SCRIPTS)/power_sources.tcl
+
+$(PITCH_DIR)/ir_%.done: $(PITCH_DIR)/sources_%.toml signoff/tungsten_msb.toml
+	cp signoff/tungsten_msb.toml $(PITCH_DIR)/tungsten_msb_pitch$*.toml
+	python3 scripts/power_config.py $< $(PITCH_DIR)/tungsten_msb_pitch$*.toml
+	$(SIGNOFF) run $(PITCH_DIR)/tungsten_msb_pitch$*.toml -j $(PITCH_JOBS) --only ir --out $(SIGNOFF_OUT)/top_ir_pitch$* \
+	  > $(PITCH_DIR)/ir_$*.log 2>&1 || true
+	grep -q "SIGNOFF" $(PITCH_DIR)/ir_$*.log
+	touch $@
+
 # Chains are traced from the stitch on. The grid is traced where cells
 # stand legally on their rows, which is not so after global placement.
 # The band is held to its track share on the global routes, and the final

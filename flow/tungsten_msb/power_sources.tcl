@@ -5,6 +5,11 @@ source [file dirname [info script]]/load.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# A study of the feed may place the bumps at another pitch
+if {[info exists ::env(BUMP_PITCH)] && $::env(BUMP_PITCH) ne ""} {
+  set bump_pitch $::env(BUMP_PITCH)
+}
 set pitch [expr {round($bump_pitch * $dbu)}]
 
 # A case edits the design here before the points are placed
