@@ -130,85 +130,9 @@ pdngen
 # =============================================================================
 # Pins
 # =============================================================================
-# Functional pins spread over the north edge in data-flow order, alternating
-# between M3 and M5. M5 pins skip the straps.
-set strap_spans {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
-        lappend strap_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-      }
-    }
-  }
-}
-
-proc spread_pins {ports y lx ux layers spans} {
-  set pitches {M3 0.036 M5 0.048}
-  set offsets {M3 0.009 M5 0.012}
-  set count [llength $ports]
-  set step  [expr {($ux - $lx) / max(1, $count - 1)}]
-  set index 0
-  foreach port $ports {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set x [expr {$lx + $index * $step}]
-    foreach span $spans {
-      if {$layer eq "M5" && $x > [lindex $span 0] - 0.06 && $x < [lindex $span 1] + 0.06} {
-        set layer M3
-      }
-    }
-    set pitch  [dict get $pitches $layer]
-    set offset [dict get $offsets $layer]
-    set x [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
-    incr index
-  }
-}
-
-proc bus_bits {name} {
-  set bits [lmap port [get_ports -quiet $name] { get_full_name $port }]
-  return [lsort -dictionary $bits]
-}
-
-set north_ports {}
-foreach bus {0 1} {
-  foreach field {valid bank row slot data credit} {
-    lappend north_ports {*}[bus_bits wr${bus}_$field]
-  }
-}
-lappend north_ports clk rst_n
-foreach bus {2 3} {
-  foreach field {valid bank row slot data credit} {
-    lappend north_ports {*}[bus_bits wr${bus}_$field]
-  }
-}
-foreach field {rd_valid rd_bank rd_row rd_data_valid rd_data ack_valid ack_slot} {
-  lappend north_ports {*}[bus_bits $field]
-}
-
-set south_ports {}
-foreach chain [lsort -integer [lmap port [get_ports scan_in*] { regsub {.*\[(\d+)\]} [get_full_name $port] {\1} }]] {
-  lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-  if {$chain == $scan_chains / 2 - 1} {
-    lappend south_ports scan_en
-  }
-}
-
-set all_ports [lmap port [all_inputs] { get_full_name $port }]
-lappend all_ports {*}[lmap port [all_outputs] { get_full_name $port }]
-set placed [concat $north_ports $south_ports]
-foreach port $all_ports {
-  if {$port ni $placed} {
-    utl::error FLW 3 "port $port has no place in the pin order"
-  }
-}
-
-set pin_lx [expr {$pin_edge_margin}]
-set pin_ux [expr {$die_ux - $pin_edge_margin}]
-spread_pins $north_ports $die_uy $pin_lx $pin_ux $pin_layers $strap_spans
-spread_pins $south_ports 0 [expr {$core_lx + $core_width / 12}] [expr {$core_ux - $core_width / 12}] $pin_layers $strap_spans
-
-puts "pins: [llength $north_ports] north, [llength $south_ports] south"
+# The pin table gives every pin its edge, layer and offset. The M5 pins of
+# the table stand clear of the M5 straps.
+source $scripts/pins.tcl
 
 # =============================================================================
 # Result

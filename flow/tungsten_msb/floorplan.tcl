@@ -189,7 +189,6 @@ foreach name $east_macros {
   [$block findInst $name] setPlacementStatus FIRM
   set macro_y [snap_down [expr {$macro_y - $macro_height - $macro_gap}] $macro_grid]
 }
-set macro_stack_ly [expr {$macro_y + $macro_height + $macro_gap}]
 
 # =============================================================================
 # Rows and taps
@@ -237,107 +236,10 @@ tapcell -distance $tap_distance \
 # =============================================================================
 # Pins
 # =============================================================================
-# Port lists
-proc bus_bits {pattern} {
-  lsort -dictionary [lmap port [get_ports -quiet $pattern] { get_full_name $port }]
-}
-
-# Even spread along one edge, first port at the low end
-proc spread_pins {ports edge low high layers} {
-  global die_width die_height
-  set count [llength $ports]
-  set step  [expr {($high - $low) / max(1, $count - 1)}]
-  set index 0
-  foreach port $ports {
-    set layer    [lindex $layers [expr {$index % [llength $layers]}]]
-    set position [expr {$count == 1 ? ($low + $high) / 2 : $low + $index * $step}]
-    switch $edge {
-      west  { set location [list 0 $position] }
-      east  { set location [list $die_width $position] }
-      south { set location [list $position 0] }
-      north { set location [list $position $die_height] }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    incr index
-  }
-}
-
-set placed {}
-
-# Shader write ports, wr0 at the north
-set west_ports {}
-foreach port {0 1 2 3} {
-  foreach field {valid ready kind tag index attr data} {
-    lappend west_ports {*}[bus_bits wr${port}_$field]
-  }
-}
-spread_pins [lreverse $west_ports] west [expr {$core_ly + $pin_edge_margin}] [expr {$core_uy - $pin_edge_margin}] $west_pin_layers
-lappend placed {*}$west_ports
-
-# Primitive assembly port below the macros
-set east_ports {}
-foreach field {valid ready first last tag keep header data} {
-  lappend east_ports {*}[bus_bits pa_$field]
-}
-spread_pins [lreverse $east_ports] east [expr {$core_ly + $pin_edge_margin}] [expr {$macro_stack_ly - $slice_halo}] $east_pin_layers
-lappend placed {*}$east_ports
-
-# APB and clocks, centred on the north edge
-set north_ports [concat \
-  [bus_bits apb_psel] [bus_bits apb_penable] [bus_bits apb_pwrite] [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
-  pclk presetn clk rst_n \
-  [bus_bits apb_prdata*] [bus_bits apb_pready] [bus_bits apb_pslverr] [bus_bits apb_launch_enable]]
-set north_span [expr {[llength $north_ports] - 1.0}]
-set middle     [expr {$die_width / 2}]
-spread_pins $north_ports north [expr {$middle - $north_span / 2}] [expr {$middle + $north_span / 2}] $north_pin_layers
-lappend placed {*}$north_ports
-
-# Slice chains, each pin straight below its slice pin
-foreach inst $slices {
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
-      continue
-    }
-    set box  [$iterm getBBox]
-    set x    [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set port [lindex [[$iterm getNet] getBTerms] 0]
-    place_pin -pin_name [$port getName] -layer [lindex $south_pin_layers end] -location [list $x 0] -force_to_die_boundary
-    lappend placed [$port getName]
-  }
-}
-
-# Top chains two to a gap, west to east over the west column, the three
-# channels and the east column. The pclk chain and scan_en share the middle
-# channel.
-set gaps [list [list $core_lx [expr {$row_lx - $slice_halo}]]]
-for {set index 1} {$index < 4} {incr index} {
-  set gap_lx [expr {$row_lx + $index * $slice_pitch - $channel_width}]
-  lappend gaps [list $gap_lx [expr {$gap_lx + $channel_width}]]
-}
-lappend gaps [list [expr {$row_ux + $slice_halo}] $core_ux]
-
-set gap_ports {}
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  dict lappend gap_ports [expr {$chain * [llength $gaps] / $scan_chains_clk}] "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-dict lappend gap_ports 2 "scan_in\[$scan_chain_pclk\]" "scan_out\[$scan_chain_pclk\]" scan_en
-dict for {gap ports} $gap_ports {
-  lassign [lindex $gaps $gap] gap_lx gap_ux
-  set centre [expr {($gap_lx + $gap_ux) / 2}]
-  set span   [expr {0.5 * ([llength $ports] - 1)}]
-  spread_pins $ports south [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] $south_pin_layers
-  lappend placed {*}$ports
-}
-
-# Every port placed
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[get_full_name $port] ni $placed} {
-    utl::error FLW 3 "port [get_full_name $port] has no place in the pin plan"
-  }
-}
-puts "pins: [llength $west_ports] west, [llength $east_ports] east, [llength $north_ports] north,\
-  [expr {[llength $placed] - [llength $west_ports] - [llength $east_ports] - [llength $north_ports]}] south"
+# The pin table gives every pin its edge, layer and offset. The slice chain
+# pins of the table lie straight below the slices' own scan pins, so the
+# table holds only while the slice row stays where it is.
+source $scripts/pins.tcl
 
 # =============================================================================
 # Result
