@@ -1,0 +1,437 @@
+.. ----------------------------------------------------------------------------
+.. handoff.rst : hand-off notes for cluster integration
+.. ----------------------------------------------------------------------------
+
+================================
+Tungsten-MSB Hand-off Notes
+================================
+
+1 Delivery
+==========
+
+Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
+four placed copies of the hardened partition ``msb_slice`` and two
+``fakeram7_128x64`` macros. The signed-off layouts are those of top run T15
+(tree of commit 91d991d) and slice run R8 (tree of commit 048dbaa). Every
+figure below names the run that made it. Figures that rest on the
+typical-only SRAM views are estimates (section 6).
+
+1.1 Package
+-----------
+
+``make handoff`` writes one folder for each level under ``build/handoff``
+and a manifest beside them. It rebuilds nothing. It takes the routed
+layouts, the slice views and the parasitics and reports of the two whole
+sign-off runs, so ``make signoff`` calls it last. The files of each folder
+are listed below, with LEVEL standing for the name of the level.
+
+========================================  ===================================
+File                                      Contents
+========================================  ===================================
+``LEVEL.gds``, ``LEVEL.def``              Routed layout, slices merged
+``LEVEL.lef``                             Abstract
+``LEVEL.v``                               Netlist for simulation
+``LEVEL.phys.v``                          Netlist with supplies and fill
+``LEVEL_SS.spef``, ``_TT``, ``_FF``       Parasitics of the sign-off run
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   Constraints, standing alone
+``msb_slice_SS.lib``, ``_TT``, ``_FF``    Timing views of the slice only
+``floorplan/``                            Floorplan scripts and pin table
+``scan_chains.csv``, ``scan_flops.csv``   Scan chain map (section 4.1)
+``clocks.txt``                            Clock arrival, skew, slice balance
+``runs/``                                 Every committed run record
+========================================  ===================================
+
+The manifest lists every file with its size and SHA-256, the SPEF files
+with their date line blanked, and ``make signoff`` fails if it differs
+from the committed one.
+
+The package step first looks for every input and names the make target
+that writes each missing one. It then requires each level's sign-off
+report to say PASS and every layout and constraint file to carry the hash
+recorded by that run, so a layout rebuilt after its sign-off is refused.
+The project's SDC calls a sign-off helper for the reference register of
+the port budgets (section 2.3). The package step replaces each call by the
+register found on the routed layout, reads the copy back and requires the
+same constraints.
+
+1.2 Parts not finished
+----------------------
+
+The following parts were not finished when these notes were written:
+
+* The package target described here, its scripts, the pin tables with
+  their placement scripts and the committed manifest were not yet in the
+  repository.
+* The package holds no Liberty view of the top, though the Integration
+  Notes, section 1, list one and the top flow writes one (Top-Level
+  Floorplan, section 11).
+* The three SPEF files of a level are identical apart from their date,
+  since ASAP7 has one set of RC rules for every corner.
+* The stand-alone SDC of the top names one register for each clock, chosen
+  with all three corners loaded (``u_scoreboard.remaining[123]`` for
+  ``clk`` and ``u_apb.read_data_q[14]`` for ``pclk`` in the functional
+  mode), which is none of the registers of section 2.3. The shift copy
+  names macro and synchronizer clock pins. Neither copy has been compared
+  with the sign-off's timing, so the registers of section 2.3 should be
+  used.
+* The committed flow now orders each scan chain by clock net after the
+  tree (section 4.4). The layouts of runs T15 and R8 predate that change,
+  so a rebuild from the current tree has not been signed off, and the
+  package step refuses it until both sign-off runs are repeated.
+
+2 Clocks and Port Budgets
+=========================
+
+2.1 Clocks
+----------
+
+The clocks of both modes are listed below. The two clocks are
+asynchronous in every mode.
+
+=====  =========  =========  ===========  ==========  =====================
+Clock  Function   Shift      Setup unc.   Hold unc.   Derates, cells, nets
+=====  =========  =========  ===========  ==========  =====================
+clk    952 ps     10,000 ps  30 ps        8 ps        0.95 early, 1.05 late
+pclk   10,000 ps  10,000 ps  30 ps        8 ps        0.95 early, 1.05 late
+=====  =========  =========  ===========  ==========  =====================
+
+2.2 Port budgets
+----------------
+
+Each budget is the part of the period that lies outside the block, counted
+from the reference of section 2.3. Every minimum is 0, every input is
+driven by ``BUFx4_ASAP7_75t_L``, and ``wrN_ready`` drives 10 fF while every
+other output drives 5 fF. The budgets of the functional mode are listed
+below by interface.
+
+=========================  =====  ===========  ============  ===============
+Interface                  Clock  Inputs (ps)  Outputs (ps)  Ports
+=========================  =====  ===========  ============  ===============
+Shader write ports         clk    475          475           ``wrN_*``
+Primitive assembly port    clk    380          380           ``pa_*``
+APB port                   pclk   4,500        4,500         ``apb_*``
+Scan, chain 12             pclk   476          476           ``scan_*[12]``
+Scan, other ports          clk    476          476           ``scan_*``
+=========================  =====  ===========  ============  ===============
+
+In the shift mode every port has 4,000 ps on its clock. The APB ports and
+chain 12 are on ``pclk`` and every other port on ``clk``.
+
+The reset pins have no budget. Each is bounded to one period of its own
+clock without clock latency (952 ps for ``rst_n`` and 10,000 ps for
+``presetn``, 10,000 ps for both in shift), and its hold is not checked.
+
+2.3 Budget reference
+--------------------
+
+Sign-off counts every port budget from the clock arrival at one register,
+the register whose arrival lies nearest the mean arrival over the top's
+own registers. The slices count as blocks and their registers are left
+out of the mean. The register is chosen again at each corner after the
+clock tree. The registers that the top's sign-off chose in run T15 are
+listed below with the mean arrivals. Both are the same in the two modes.
+
+======  =====  =========================================================  =========
+Corner  Clock  Reference clock pin                                        Mean (ps)
+======  =====  =========================================================  =========
+SS      clk    ``u_slot_allocator.slot_prim_address[181]$_DFFE_PP_/CLK``  365.3
+TT      clk    ``u_slot_allocator.tag_slot[476]$_DFFE_PP_/CLK``           274.5
+FF      clk    ``u_scoreboard.remaining[137]$_DFF_P_/CLK``                223.2
+SS      pclk   ``u_apb.read_data_q[13]$_DFFE_PP_/CLK``                    106.4
+TT      pclk   ``u_apb.read_data_q[3]$_DFFE_PP_/CLK``                     79.0
+FF      pclk   ``u_apb.read_select_q[1]$_DFFE_PP_/CLK``                   63.4
+======  =====  =========================================================  =========
+
+The mean arrival of ``clk`` is the insertion delay that the cluster's clock
+tree sees behind the block's ``clk`` pin. Every one of the 1,211 registers
+on ``clk`` port paths clocks within 21.0 ps of the mean at every corner,
+against a limit of 47.6 ps.
+
+2.4 Slice clock latency
+-----------------------
+
+The slices stay on the top's clock tree as sinks. Their Liberty views
+carry the insertion delay of the routed slice as ``min_clock_tree_path``
+and ``max_clock_tree_path``, and the top's tree balances each slice clock
+pin to the maximum. The figures of run T15 (Top-Level Floorplan, section
+8) are summarized below.
+
+======  ==================  ==================  ==========================
+Corner  View latency (ps)   Slice mean (ps)     Slice registers after the
+                                                top's mean (ps)
+======  ==================  ==================  ==========================
+SS      146 to 228          211.7               -6.7 to +9.2
+FF      84 to 149           127.8               +3.9 to +20.5
+======  ==================  ==================  ==========================
+
+The slice mean is the mean arrival over the slice's own registers in its
+sign-off on the layout of run R8 (157.6 ps at TT). The two
+``fakeram7_128x64`` macros join the tree above the clock gates and see
+their edge 113 to 121 ps before the top's registers at SS and 51 to 59 ps
+before them at FF.
+
+3 Supply Feed and Power
+=======================
+
+3.1 Supply bumps
+----------------
+
+The block takes its supply on its M9 straps, which are 1.6 um wide at a
+pitch of 10.8 um. The drop figures of section 3.2 were computed for the
+feed below, which is therefore an integration requirement:
+
+* Each rail has a square array of bumps at a pitch of 40 um. The VDD array
+  is centred on the die and the VSS array is offset from it by half a
+  pitch in both directions. The die holds 91 bumps of each rail.
+* Each bump lands where an M9 strap of its own net crosses an M8 strap of
+  that net, no more than half a pitch from its array position.
+* Each bump has a 16 um pad along the M9 strap, given to sign-off as ten
+  feed points 1.6 um apart (910 points on VDD and 884 on VSS, where pad ends
+  past a strap end are dropped).
+
+The drop is static, with ideal supplies at the feed points, so any drop in
+the bumps and the package comes on top of it.
+
+.. note::
+
+   The drop at 60 um and 80 um pitch is given in the run record of the supply-pitch study.
+
+3.2 Power and drop
+------------------
+
+The power at full load comes from the reference workload (run
+``test=workload``) at TT and 952 ps. The figures below are estimates.
+
+================================  ==========  ================================
+Item                              Power       Source
+================================  ==========  ================================
+``tungsten_msb``, total           211.8 mW    Top sign-off, run T15
+Top's own standard cells          28.8 mW     Top sign-off, run T15
+Four slices                       174.1 mW    43.5 mW each, slice sign-off
+Two ``fakeram7_128x64``           8.9 mW      Top sign-off, run T15
+``msb_slice``, total              43.5 mW     Slice sign-off, layout of R8
+Slice standard cells              5.3 mW      Slice sign-off, layout of R8
+Eight ``fakeram_256x64``          38.3 mW     Slice sign-off, layout of R8
+================================  ==========  ================================
+
+Idle power was measured by ``make idle-power`` on the routed netlists of
+runs T15 and R8 with their parasitics, over the load and idle windows of
+the testbench's run ``test=idle``. The standard cells draw 59.65 mW at
+load and 1.39 mW at idle, which is 2.3% against the limit of 15%. The
+macros, read from their Liberty alone, draw 100.9 mW at load and 100.5 mW
+at idle, so their power barely falls when the block is idle.
+
+The static drop of each level is listed below in percent of the supply
+and in mV. The limits are 2.0% of 0.7 V at the top and 1.0% inside a
+slice.
+
+================  ====  ====  =======  ============================  ===
+Level             Rail  Drop  mV       Worst point                   Run
+================  ====  ====  =======  ============================  ===
+``tungsten_msb``  VDD   1.73  12.1     ``u_release_table`` macro     T15
+``tungsten_msb``  VSS   1.89  13.2     Feed node of ``u_slice1``     T15
+``msb_slice``     VDD   0.36  2.5      ``clkbuf_macro_5``            R8
+``msb_slice``     VSS   0.34  2.4      ``clkbuf_macro_5``            R8
+================  ====  ====  =======  ============================  ===
+
+The top's figures rest on the slices' own power and on the macros' fixed
+power (section 6), so they are estimates. The VSS drop lies 0.11% of the
+supply below its limit.
+
+4 Scan
+======
+
+4.1 Chains
+----------
+
+The block has 37 scan chains, stitched in the layout. The RTL drives
+``scan_out`` low and leaves ``scan_in`` unused. The chains of the routed
+netlists are listed below, as traced by ``make scan-shift-top``.
+
+===========  =====  ===========  =========================================
+Chains       Clock  Flops each   Place
+===========  =====  ===========  =========================================
+0 to 10      clk    915          Top
+11           clk    913          Top
+12           pclk   53           Top, APB block
+13 to 36     clk    795          Chain 13 + 6s + c is chain c of slice s
+===========  =====  ===========  =========================================
+
+The chains hold 30,111 flops, and no chain mixes clocks or holds more than
+1,000 flops. Every chain inverts its data between ``scan_in`` and
+``scan_out``. The scan pins lie on the south edge (Top-Level Floorplan,
+section 6). The shift check drove all 37 chains through the routed
+netlists of runs T15 and R8 and found no wrong bit.
+
+4.2 Shift and capture
+---------------------
+
+The test mode is set by ``scan_en`` alone, as follows:
+
+* In functional mode ``scan_en`` is held at 0.
+* In shift mode ``scan_en`` is held at 1, and both clocks run at up to
+  100 MHz (10,000 ps). Every flop loads its scan input, every clock gate is
+  open, and the SRAM enables are forced off.
+* ``rst_n`` and ``presetn`` must stay high through shift and capture,
+  because scan does not override the reset synchronizers.
+* No mode times a change of ``scan_en``, since both hold it constant. The
+  tester must keep ``scan_en`` stable for a whole 10 ns shift cycle on each
+  side of a capture.
+
+In the shift mode of run T15 the worst setup slack is +1,659 ps at SS and
+the worst hold slack +6.8 ps at FF. The slice's sign-off gives +5,733 ps
+of setup in the shift mode. No test patterns were generated and no fault
+coverage was measured. The equivalence checks of sign-off compare the
+netlists with ``scan_en`` at 0 only.
+
+4.3 Flops without scan
+----------------------
+
+The shift check reports eight flops without scan. Each is a stage of a
+two-flop synchronizer with an asynchronous clear, which ASAP7 offers in no
+scan flop. They are listed below.
+
+=====================================  =====  ================================
+Synchronizer, stages 1 and 2           Clock  Synchronizes
+=====================================  =====  ================================
+``u_clk_reset.u_sync``                 clk    ``rst_n``
+``u_pclk_reset.u_sync``                pclk   ``presetn``
+``u_apb.u_sync_enable``                clk    CTRL.ENABLE into ``clk``
+``u_apb.u_sync_request``               clk    Counter read request
+=====================================  =====  ================================
+
+The three synchronizers into ``pclk`` have no clear and are scanned on
+chain 12. No chain ends on a synchronizer's first stage.
+
+4.4 Chain order
+---------------
+
+Full scan uses ``SDFH`` flops, swapped in after the floorplan and stitched
+by location after the first global placement. The layouts of runs T15 and
+R8 keep that order. The committed flow then orders every chain again after
+the clock tree so that the flops of one clock net follow each other. Each
+chain keeps its flops, its first flop and its last flop, so the chain
+lengths and ports do not change but ``scan_flops.csv`` does. The order
+was made to reduce the hold repair on shift paths that cross between
+gated branches. It has not yet been through sign-off (section 1.2).
+
+5 Resets and Clock Domain Crossings
+===================================
+
+5.1 Reset sequence
+------------------
+
+Each reset is asserted asynchronously with its pin and released on its
+own clock through a two-flop synchronizer. The logic takes the
+synchronized reset at clock edges, so each clock must run while its reset
+pin is low. The two resets may be asserted independently. The sequence of
+each domain is given below.
+
+==================  =====================================  ===================================
+Item                ``rst_n`` (``clk``)                    ``presetn`` (``pclk``)
+==================  =====================================  ===================================
+Synchronizer        ``u_clk_reset``                        ``u_pclk_reset``
+While low           ``wrN_ready`` and ``pa_valid`` are 0,  ``apb_pready`` and
+                    tags, queues and counters are          ``apb_launch_enable`` are 0, CTRL
+                    cleared, STATUS and counter reads end  and SLOT_SIZE take their reset
+                    with ``pslverr``                       values
+Release             Pin high a setup time before edge k,   Pin high a setup time before edge
+                    ``wrN_ready`` high after edge k+1,     k, an access whose setup phase
+                    first transfer at edge k+2             starts after edge k+1 is served
+Other domain        APB configuration is kept              ``clk`` domain drains, then takes
+                                                           the slot size of 768 words
+Slices              Enter and leave reset one edge after   Not affected
+                    the top
+==================  =====================================  ===================================
+
+After ``rst_n`` the launcher must restart at tag 0 with no workgroup
+outstanding (Interface Specification, section 3.4). The full effect of
+each reset is given in the Interface Specification, section 6. No minimum
+pulse width is specified. The testbench's power-on reset holds both pins
+low over three rising edges of ``pclk``.
+
+5.2 Crossings
+-------------
+
+Every crossing between ``clk`` and ``pclk`` lies inside the block. In the
+functional mode each is bounded to 952 ps without clock latency, and its
+hold is not checked. The crossings that the top's sign-off found in run
+T15 are listed below by entry of its configuration, 145 in all.
+
+============  ======================================  =====  ================================
+Scheme        From                                    Count  Rule
+============  ======================================  =====  ================================
+Synchronizer  ``u_apb.ack_toggle_q``,                 4      Read request and acknowledge,
+              ``u_apb.request_toggle_q``,                    ENABLE and EMPTY, each through
+              ``u_apb.ctrl_enable_q``,                       two flops
+              ``u_apb.empty_q``
+Reset         ``presetn``                             2      Through ``u_pclk_reset``
+Reset         ``rst_n``                               2      Through ``u_clk_reset``
+Reset         ``u_clk_reset.u_sync.sync_stage2``      1      Clears the ``clk`` synchronizers,
+                                                             flags the ``clk`` reset to APB
+Qualified     ``u_apb.slot_size_q``                   7      Loaded only while disabled and
+                                                             empty
+Qualified     ``u_apb.read_select_q``                 96     Held for the whole access
+Qualified     ``u_apb.holding_data_q``,               33     Read only after the synchronized
+              ``u_apb.holding_valid_q``                      acknowledge
+============  ======================================  =====  ================================
+
+The crossing check judges structure only. Gray coding, pulse widths and
+the stability of qualified data are left to the testbench, and the shift
+mode was not searched.
+
+6 Estimates
+===========
+
+The SRAM macros have only a typical timing view, which stands in at every
+corner. Every SDC of both levels therefore derates them by 10%, with 0.90
+early and 1.10 late on their delays and 1.10 late on their setup and hold
+checks (``fakeram_256x64`` in the slice and ``fakeram7_128x64`` at the
+top). The output of a macro is valid 218 ps after its clock, 240 ps
+derated, and its setup and hold are 50 ps (Design Specification, section
+3). Every slack on a path that touches a macro, the slice's timing views,
+every power figure and the drop of both levels are therefore estimates.
+
+The Design Specification, section 6, sets only the idle limit for power
+and gives no macro power. The sign-off limits taken from the requirements
+give each ``fakeram_256x64`` 1.8 mW and each ``fakeram7_128x64`` 1.5 mW,
+and sign-off adds these to whatever the macros' Liberty states. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+7 Physical Checks
+=================
+
+The sign-off DRC deck checks a fifth of the 10 um windows of the die in
+each draw, 287 of the top's 1,431 and 36 of the slice's 171. The draws run
+at each level and their union coverage are recorded in the DRC coverage
+run record. In the sign-off runs of T15 and R8 the deck found no
+violation. Markers in rules that the kit's stock blocks also break are not
+judged (216,750 markers in 17 rules at the top, 15,200 in 10 rules in the
+slice).
+
+ASAP7 has no LVS deck in the kit. The LVS check traces the metal and vias
+of the GDS to every cell pin, supplies included, and extracts no device.
+In run T15 it found no short, no open among 47,569 nets and no unlabelled
+port among 1,346. At the top each slice is traced to its pins and is
+checked inside by its own run. What the checks left out is listed below.
+
+===================  ==================================================
+Check                Not checked
+===================  ==================================================
+DRC                  Four fifths of the windows in each draw, and the
+                     inside of the macros, which have no layout
+LVS                  Devices, and the inside of the macros
+Antenna              Everything, since the kit has no antenna rules
+Equivalence          Scan mode, and 26 of 36,262 compare points at the
+                     top rest on 20,000 random cycles, not on a proof
+Drop                 Package and bump resistance, and dynamic drop
+Timing               Paths across the slice boundary flat, since the top
+                     is timed with the slice views. ``make flat-timing``
+                     times them flat outside sign-off
+===================  ==================================================
+
+8 Open Items
+============
+
+The open items are listed in the Status section of the README.
