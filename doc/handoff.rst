@@ -59,9 +59,10 @@ same constraints.
 
 The following parts were not finished when these notes were written:
 
-* The package target described here, its scripts, the pin tables with
-  their placement scripts and the committed manifest were not yet in the
-  repository.
+* The package target described here, its scripts and the committed
+  manifest were not yet in the repository. The committed ``handoff``
+  target is an earlier one, which brings both layouts up to date and copies
+  their GDS, netlists and flow views with the project's SDC.
 * The package holds no Liberty view of the top, though the Integration
   Notes, section 1, list one and the top flow writes one (Top-Level
   Floorplan, section 11).
