@@ -45,7 +45,7 @@ set pclk_outside [at_mean_arrival pclk]
 # =============================================================================
 # Ports
 # =============================================================================
-# Every port gets 4 ns on the clock of its logic. Chain 10 and APB run on
+# Every port gets 4 ns on the clock of its logic. Chain 12 and APB run on
 # pclk, all else on clk.
 set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[12]}]
 set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_launch_enable scan_out[12]}]

@@ -167,7 +167,9 @@ $(TOP_SOURCES): $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/power_sources.tcl
 top-power-config: $(TOP_SOURCES)
 	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml
 
-# Drop at coarser bump pitches, each from the routed top in a run of its own
+# Drop at coarser bump pitches, each from the routed top in a run of its own.
+# A drop over the limit is a result of the study, so only a run that gives
+# no drop figure stops it.
 PITCHES         ?= 60 80
 PITCH_DIR       := $(BUILD)/pitch
 PITCH_JOBS      ?= 6
@@ -184,7 +186,8 @@ $(PITCH_DIR)/ir_%.done: $(PITCH_DIR)/sources_%.toml signoff/tungsten_msb.toml
 	python3 scripts/power_config.py $< $(PITCH_DIR)/tungsten_msb_pitch$*.toml
 	$(SIGNOFF) run $(PITCH_DIR)/tungsten_msb_pitch$*.toml -j $(PITCH_JOBS) --only ir --out $(SIGNOFF_OUT)/top_ir_pitch$* \
 	  > $(PITCH_DIR)/ir_$*.log 2>&1 || true
-	grep -q "SIGNOFF" $(PITCH_DIR)/ir_$*.log
+	python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+	  print('pitch $* um: drop', figures['ir_drop_pct'], '%')" $(SIGNOFF_OUT)/top_ir_pitch$*/report.json
 	touch $@
 
 # Chains are traced from the stitch on. The grid is traced where cells
