@@ -56,6 +56,41 @@ package msb_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // State shared with the checkers bound into the design
+  // ==========================================================================
+
+  // Clock gates close this many clk cycles after the ports fall quiet
+  localparam int GATE_CLOSE_CYCLES = 4;
+
+  // A bank request waits for at most this many grants to other inputs
+  localparam int BANK_WAIT_GRANTS = 3;
+
+  // Written by the testbench
+  real    clk_period_ns   = 0.952;
+  bit     rst_pin_low     = 0;
+  bit     preset_pin_low  = 0;
+  bit     ports_active    = 1;
+  longint quiet_cycles    = 0;
+
+  // Written by the checkers
+  int     gate_checkers   = 0;
+  longint gate_reset_edges = 0;
+  longint gate_idle_edges = 0;
+  int     gate_close_max  = 0;
+  int     slice_checkers  = 0;
+  longint queue_full      = 0;
+  longint queue_full_read = 0;
+  longint bank_contended  = 0;
+  int     bank_wait_max   = 0;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
   // Random helpers
   // ==========================================================================
 

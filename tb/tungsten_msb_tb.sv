@@ -211,6 +211,21 @@ module tungsten_msb_tb;
   end
 
   // ==========================================================================
+  // Port state for the checkers bound into the design
+  // ==========================================================================
+
+  always @(rst_n)   rst_pin_low    = rst_n !== 1'b1;
+  always @(presetn) preset_pin_low = presetn !== 1'b1;
+
+  always @(wr_valid, pa_valid, apb_psel, rst_n, presetn, apb_launch_enable)
+    ports_active = wr_valid !== 4'b0000 || pa_valid !== 1'b0 || apb_psel !== 1'b0
+                   || rst_n !== 1'b1 || presetn !== 1'b1 || apb_launch_enable !== 1'b1;
+
+  // Quiet also needs every workgroup released
+  always @(posedge clk)
+    quiet_cycles <= ports_active || model.outstanding() != 0 ? 0 : quiet_cycles + 1;
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -230,6 +245,12 @@ module tungsten_msb_tb;
     $display("run %s seed %0d: %0d cycles, %0d write transfers, %0d meshlets, %0d APB accesses (at most %0d wait states)",
              test_name, seed, cycle, model.write_count, model.meshlet_count, u_apb.accesses,
              u_apb.max_waits);
+    if (gate_checkers > 0)
+      $display("clock gates: %0d checked, %0d edges in a reset, %0d edges idle, open at most %0d cycles after the ports fell quiet",
+               gate_checkers, gate_reset_edges, gate_idle_edges, gate_close_max);
+    if (slice_checkers > 0)
+      $display("slices: %0d checked, %0d queue cycles full (%0d of them read), %0d cycles with four inputs on one bank, longest wait %0d grants",
+               slice_checkers, queue_full, queue_full_read, bank_contended, bank_wait_max);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -919,6 +940,87 @@ module tungsten_msb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Bank saturation
+  // --------------------------------------------------------------------------
+
+  // Every input is granted once in four cycles while the bank is not read,
+  // so a port waits about four cycles for each word. The limit leaves as
+  // much again for the registered ready and the skid FIFO.
+  localparam int SATURATION_STALL_LIMIT = 2 * 4;
+  localparam int SATURATION_CYCLES      = 64;
+
+  // The words of one bank class that land in one slice go to the four ports
+  // in turn, ahead of the rest of the workgroup, so that every input of
+  // that slice requests the same bank in the same cycles.
+  task automatic bank_saturation(int slice, int bank_class);
+    workgroup  group     = model.new_group(128, 8, 128, 7);
+    write_item items[$];
+    write_item rest[$];
+    write_item chosen[PORTS][$];
+    int        port      = 0;
+    int        streak[PORTS];
+    int        longest[PORTS];
+    int        waited    = 0;
+    bit        pending   = 1;
+    longint    contended = bank_contended;
+
+    u_sink.set_ready(READY_ALWAYS);
+    u_launcher.push(0, group.descriptor_item());
+    group.layout(items);
+    foreach (items[i]) begin
+      int offset = group.offset_of(items[i]);
+      if (msb_pkg::hash_bank(10'(offset / 4)) == 2'(bank_class)
+          && msb_pkg::hash_slice(12'(offset)) == 2'(slice)) begin
+        u_launcher.push(port, items[i]);
+        chosen[port].push_back(items[i]);
+        port = (port + 1) % PORTS;
+      end
+      else
+        rest.push_back(items[i]);
+    end
+    foreach (rest[i])
+      u_launcher.push(i % PORTS, rest[i]);
+
+    // Stalls of each port while it still has words for that bank
+    foreach (streak[p]) begin
+      streak[p]  = 0;
+      longest[p] = 0;
+    end
+    while (pending && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+      pending = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        bit left = chosen[p][$].transfer_cycle < 0;
+        pending |= left;
+        if (left && wr_valid[p] && wr_ready[p] !== 1'b1)
+          streak[p]++;
+        else
+          streak[p] = 0;
+        if (streak[p] > longest[p])
+          longest[p] = streak[p];
+      end
+    end
+    wait_drain(10000, $sformatf("bank saturation of slice %0d", slice));
+
+    $display("bank saturation of slice %0d, bank class %0d: %0d words, longest port stalls %0d %0d %0d %0d",
+             slice, bank_class, chosen[0].size() * PORTS, longest[0], longest[1], longest[2],
+             longest[3]);
+    for (int p = 0; p < PORTS; p++)
+      if (longest[p] > SATURATION_STALL_LIMIT)
+        fail($sformatf("bank saturation of slice %0d, bank class %0d: port %0d stalled %0d cycles in a row, more than %0d",
+                       slice, bank_class, p, longest[p], SATURATION_STALL_LIMIT));
+    if (pending)
+      fail($sformatf("bank saturation of slice %0d: words still waiting after %0d cycles", slice,
+                     waited));
+
+    // Only the checkers bound inside the slices see the requests
+    if (slice_checkers > 0 && bank_contended - contended < SATURATION_CYCLES)
+      bench_fault($sformatf("bank saturation of slice %0d had four inputs on one bank in %0d cycles, fewer than %0d",
+                            slice, bank_contended - contended, SATURATION_CYCLES));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Slot size changes
   // --------------------------------------------------------------------------
 
@@ -1047,6 +1149,11 @@ module tungsten_msb_tb;
     sweep_round_total(model.slot_words());
     for (int bank = 0; bank < 4; bank++)
       bank_pressure(bank);
+
+    // Every input of one slice on one bank, for each bank of each slice
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < 4; bank++)
+        bank_saturation(slice, bank);
     check_quiet(1);
   endtask
 
@@ -1698,6 +1805,7 @@ module tungsten_msb_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    clk_period_ns = period_ns;
     void'($urandom(seed));
 
     case (test_name)
