@@ -134,6 +134,44 @@ Cycle  Register                          Location
 5      PA output register                Top, east column
 =====  ================================  ====================================
 
+2.3 Bank arbiter
+----------------
+
+Each bank of a slice has its own arbiter over the heads of the four
+holding buffers, one for each write port's bus. A head requests the bank of
+its word. In every cycle in which at least one head requests a bank and that
+bank's queue has room (section 2.4), exactly one of the requesting heads is
+granted, and its word enters the queue at that edge. A bank with room never
+leaves a request waiting.
+
+The order is round robin for each bank. After a grant to input g the order
+is g+1, g+2, g+3 and g, counted modulo 4, and after a reset it is 0, 1, 2
+and 3. A head that
+keeps requesting a bank therefore waits for at most three grants of that
+bank to other inputs. While a bank is not read, its queue takes a word in
+every cycle, so such a head waits at most three cycles.
+
+2.4 Write queue
+---------------
+
+Each bank queue holds up to ``WRITE_QUEUE_DEPTH`` words (6). A granted word
+enters the queue at the edge of its grant. The queue writes its head into
+the SRAM at every edge at which it holds a word and the bank is not read,
+and the bank acknowledges that write one cycle later.
+
+The full flag guards the occupancy against the depth. It is computed for
+the occupancy after the current edge's push and pop, and it is set when
+that occupancy equals the depth. The queue's room, which the arbiter sees
+from a register, is removed only for a cycle in which the flag is set and
+the bank is read, since only then does no word leave a full queue. In every
+other cycle, a read cycle included, a granted word enters at once. Room is
+therefore not removed for a read alone, which would delay writes that the
+queue could hold.
+
+The flag is reachable. A queue fills when its bank is read while its
+words keep arriving at the full port rate, which the bank pressure rounds
+of the Test Plan, section 4, produce.
+
 3 Memories
 ==========
 
@@ -241,6 +279,19 @@ Idle power, with clocks running and no traffic, must stay under 15% of the
 full-load standard-cell power. Every unit has a gate opened by its own
 registered activity one cycle ahead, and data registers are gated by their
 load enables.
+
+The idle figure rests on the gates closing. The ports are idle while no
+write and no beat is presented, no APB access is under way, both reset pins
+are high and the buffer is enabled. Once they are idle and no workgroup is
+allocated, every unit's gate enable is low within 4 ``clk`` cycles and stays
+low, and no gated clock pulses, until the ports are busy again. While the
+buffer is disabled and empty, the ``clk`` gate of the APB block stays open,
+because the slot size is copied in every such cycle.
+
+Every gate enable is high at each edge of its clock from the second edge at
+which its domain's reset pin is seen low to the second edge at which it is
+seen high again (DR5). The slice's own reset register delays its units by
+one edge, which is why the rule starts at the second edge.
 
 7 Size, Floorplan and Budgets
 =============================
