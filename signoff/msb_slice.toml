@@ -67,3 +67,21 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
+
+# =============================================================================
+# Committed views
+# =============================================================================
+# The slice views that the top reads are copied into views/ from make
+# slice-views. The pin table is written again from the routed DEF by make
+# pin-tables.
+[[rebuilt]]
+committed = "views/msb_slice/msb_slice.lef"
+built     = "build/flow/msb_slice_views/msb_slice.lef"
+
+[[rebuilt]]
+committed = "views/msb_slice/msb_slice_*.lib"
+built     = "build/flow/msb_slice_views/msb_slice_*.lib"
+
+[[rebuilt]]
+committed = "flow/msb_slice/pins.csv"
+built     = "build/pin_tables/msb_slice/pins.csv"
