@@ -10,6 +10,7 @@ include flow/flow.mk
 RESTAMP := $(shell python3 scripts/restamp.py $(BUILD)/.content)
 -include flow/top.mk
 include tests/own.mk
+include tests/mutants.mk
 -include tests/flat.mk
 -include tests/depth.mk
 
