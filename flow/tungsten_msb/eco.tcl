@@ -71,7 +71,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set held_nets [get_nets $scan_en_nets]
+set port_nets [get_nets -of_objects [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk pclk scan_en}]]]
+set held_nets [concat [get_nets $scan_en_nets] $port_nets]
 set_dont_touch $held_nets
 if {$corners eq "slow"} {
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -23,12 +23,13 @@ report_stage 9_global_route.before_repair
 # =============================================================================
 # Repair on the routes
 # =============================================================================
-# As after the tree, the scan_en tree is held in timing repair alone and
-# the delay cells serve hold repair alone. Only ends that miss the hold
-# margin are padded here.
+# As after the tree, the scan_en tree and the port nets are held in timing
+# repair alone, and the delay cells serve hold repair alone. Only ends that
+# miss the hold margin are padded here.
 global_route -start_incremental
-repair_design
-set held_nets [get_nets $scan_en_nets]
+repair_design -slew_margin $slew_margin
+set port_nets [get_nets -of_objects [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk pclk scan_en}]]]
+set held_nets [concat [get_nets $scan_en_nets] $port_nets]
 set_dont_touch $held_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

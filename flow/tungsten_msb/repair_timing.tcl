@@ -18,12 +18,15 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own, ahead of the repairs that
 # size it
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 
 # The scan_en tree from the stitch keeps its shape. Functional mode holds
 # scan_en at 0, so timing repair would only see its loads and rebuild it.
-# Its long trunk wires were buffered above like any other net.
-set held_nets [get_nets $scan_en_nets]
+# Its long trunk wires were buffered above like any other net. The port
+# nets are held too, since timing repair otherwise removes a port buffer
+# and hangs logic on the port.
+set port_nets [get_nets -of_objects [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk pclk scan_en}]]]
+set held_nets [concat [get_nets $scan_en_nets] $port_nets]
 set_dont_touch $held_nets
 repair_timing -setup -setup_margin $setup_margin
 

@@ -130,6 +130,12 @@ set macro_clock_buffer    BUFx12_ASAP7_75t_L
 # extraction at the fast corner.
 set setup_margin          20
 set hold_margin           9
+
+# Electrical repair aims 15% under the slew limit, since sign-off's
+# extraction read a 91 um repair wire in the strip at 345 ps, over the
+# 320 ps limit that the flow had met
+set slew_margin           15
+
 set hold_cells            {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set scan_en_nets          {scan_en scan_en_*}
 
