@@ -95,13 +95,12 @@ HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
 HANDOFF_RECORD := runs/handoff_manifest.txt
 HANDOFF_CPUS   ?= 0-3
-STA            ?= sta
 
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff/package.py --build $(BUILD) --signoff $(SIGNOFF_OUT) \
 	  --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	  --timer "taskset -c $(HANDOFF_CPUS) $(STA) -no_init -no_splash -exit -threads 4" \
+	  --timer "taskset -c $(HANDOFF_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads 4" \
 	  --layout "taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_init -no_splash -threads 4"
 	python3 scripts/handoff/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/manifest.txt
 

@@ -60,7 +60,7 @@ def parse_arguments():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timer", required=True, help="static timer command line")
+    parser.add_argument("--timer", required=True, help="OpenROAD command line for the timing runs")
     parser.add_argument("--layout", required=True, help="layout tool command line")
     return parser.parse_args()
 
@@ -102,7 +102,20 @@ def inputs(level, build, signoff):
         found[Path("flow") / level / name] = "repository"
     for macro in setting["macros"]:
         found[build / "platform" / "asap7" / "lib" / "NLDM" / f"{macro}.lib"] = "platform"
+    for lef in abstracts(level, build):
+        found[lef] = "platform" if "platform" in lef.parts else "views"
     return found
+
+
+def abstracts(level, build):
+    """Technology, cell, macro and block LEF of a level's timing runs."""
+    platform = build / "platform" / "asap7" / "lef"
+    lefs = [platform / "asap7_tech_1x_201209.lef"]
+    lefs += [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]
+    lefs += [platform / f"{macro}.lef" for macro in LEVELS[level]["macros"]]
+    if LEVELS[level]["block_views"]:
+        lefs.append(build / LEVELS["msb_slice"]["lef"])
+    return lefs
 
 
 def check_signoff(level, signoff, build):
@@ -163,6 +176,7 @@ def constraints(level, arguments, build, signoff, out, work):
         "HANDOFF_NETLIST": str(build / "flow" / level / "final.v"),
         "HANDOFF_MACROS": " ".join(setting["macros"]),
         "HANDOFF_BLOCK_VIEWS": str(build / setting["block_views"]) if setting["block_views"] else "",
+        "HANDOFF_LEFS": " ".join(str(lef) for lef in abstracts(level, build)),
     }
     for mode in MODES:
         resolved = work / f"{mode}.resolved.sdc"

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 set platform $::env(HANDOFF_PLATFORM)
 set corners  $::env(HANDOFF_CORNERS)
-foreach name {HANDOFF_SPEF HANDOFF_BLOCK_VIEWS HANDOFF_MACROS} {
+foreach name {HANDOFF_SPEF HANDOFF_BLOCK_VIEWS HANDOFF_MACROS HANDOFF_LEFS} {
   if {![info exists ::env($name)]} {
     set ::env($name) ""
   }
@@ -12,6 +12,12 @@ foreach name {HANDOFF_SPEF HANDOFF_BLOCK_VIEWS HANDOFF_MACROS} {
 # =============================================================================
 # Libraries
 # =============================================================================
+# The abstracts mark the macros and blocks, which the SDC helper leaves out
+# of the registers whose mean clock arrival it measures, as sign-off does.
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+
 # Each corner reads the kit cells and the block views of its own process.
 # The macros have one typical view, which stands in at every corner.
 if {[llength $corners] > 1} {
