@@ -30,11 +30,14 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 set port_nets [get_nets -of_objects [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk pclk scan_en}]]]
 set held_nets [concat [get_nets $scan_en_nets] $port_nets]
+set held_cells [get_cells $scan_en_cells]
 set_dont_touch $held_nets
+set_dont_touch $held_cells
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 unset_dont_touch $held_nets
+unset_dont_touch $held_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/9_global_route.congestion.rpt
 check_placement -verbose

@@ -138,11 +138,13 @@ set slew_margin           15
 
 set hold_cells            {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set scan_en_nets          {scan_en scan_en_*}
+set scan_en_cells         {scan_en_l*}
 
-# The routed layout is repaired on its extracted wires, where sign-off
-# read hold a few ps better than the flow
+# The routed layout is repaired on its extracted wires. Sign-off read the
+# shader inputs' hold up to 7 ps below the flow there (run T17), as it
+# counts their budgets from another reference register.
 set eco_setup_margin      10
-set eco_hold_margin       8
+set eco_hold_margin       12
 
 # =============================================================================
 # Routing
