@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_128x64.sv : 128x64 SRAM model for the proofs
+// ============================================================================
+
+// The simulation model with its unknown-value handling left out, which
+// two-valued proofs do not need
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [0:127];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
