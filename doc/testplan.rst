@@ -27,7 +27,9 @@ File                       Contents
 ``tb/msb_apb_master.sv``   APB3 master, protocol and reset checks on APB
 ``tb/tungsten_msb_tb.sv``  Top: clocks, resets, design, per-cycle checks, runs
 ``tb/bench.f``             File list: models, RTL in compile order, testbench
-``tb/latency/``            Latency test (section 5) and its file list
+``tb/latency/``            Latency test (section 5.1) and its file list
+``tb/internal/``           Checkers bound into the design, internal bench
+                           file list (section 5.2)
 =========================  ====================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (0.952 ns at sign-off).
@@ -95,14 +97,15 @@ Specification, and DR and SR numbers to the Design Review.
        shape leaves room for, and only then raises ``pa_ready``. At 4
        units the seven shapes of section 4 and a full slot are used, at 5
        to 10 units a full slot, three quarters of a slot and two of the
-       seven shapes. Last, four rounds of bank pressure at 32 units
-       (section 4).
+       seven shapes. Then four rounds of bank pressure at 32 units and,
+       last, sixteen rounds of bank saturation (section 4).
      - SLOTS and UNITS_IN_USE in STATUS at each size, the window filled to
        exactly SLOTS. SLOT_SIZE writes while enabled, while enabled and
        busy, while disabled and busy, and of 0, 3, 65 and 127 complete
        with ``pslverr`` and leave the register unchanged. Every write past
-       a bound is dropped, and every slot returns each shape intact.
-     - 3.3, 3.5, 5, 7, DR4
+       a bound is dropped, and every slot returns each shape intact. In
+       bank saturation no port stalls for more than 8 cycles in a row.
+     - 3.3, 3.5, 5, 7, DR4, Design Specification 2.3
    * - ``test=dr1``
      - 200 workgroups in which each descriptor follows the words of the
        previous workgroup on its own port while its words go to the other
@@ -345,6 +348,20 @@ with ``hash_bank`` and ``hash_slice`` of the design's package, which only
 shape the stimulus and set no expected value. The run prints the port
 stall cycles of each round (132 to 142 at seed 1).
 
+Bank saturation puts all four inputs of one slice on one bank. At 32 units
+a workgroup of 2,048 words sends its 128 words of one bank class and one
+slice first, each port taking every fourth of them, and the rest after.
+While those words go in, no meshlet is released, so the bank is not read
+and its arbiter grants one word in every cycle. By the round robin of the
+Design Specification, section 2.3, each input is then granted once in four
+cycles, and a port waits about four cycles for each word. The run fails
+when a port that still has words for that bank stalls for more than 8
+cycles in a row, which leaves as much again for the registered ready and
+the skid FIFO. The sixteen rounds take every bank class in every slice, so
+every bank's arbiter is saturated. The longest stall is 5 cycles on the
+design, and 66 to 68 cycles on an arbiter whose order does not follow its
+grants (section 9).
+
 Test writes meant to be dropped are chosen so that the outcome cannot
 depend on when the block checks them. A word sent outside the window gets
 the tag R + 64 when it is presented, which no window of at most 16 tags
@@ -357,8 +374,11 @@ the earliest edge at which it can be accepted. The distance p - w must be
 11 to 20. The release latency of section 5 counts the same way from the
 edge at which the issue register is seen valid.
 
-5 Latency Test
-==============
+5 Tests Beside the Sign-off Runs
+================================
+
+5.1 Latency test
+----------------
 
 The release latency is measured from the release engine's issue register,
 which cannot be seen at the ports, so its test stands apart from the
@@ -370,6 +390,185 @@ Because ``pa_ready`` never falls, every beat is uncontended. It prints
 ``release latency N cycles`` for the minimum and the maximum, fails when a
 beat takes more than 7 cycles or other than the specified 5, and fails when
 the number of issue events differs from the number of beats.
+
+5.2 Internal bench
+------------------
+
+The sign-off command does not let its bench reach inside the design, so
+the checks that need the clock gates or the slice boundary run in a bench
+of their own. Its file list, ``tb/internal/internal.f``, adds two checkers
+to the sign-off testbench and binds them into the design by module name.
+They read the state of the ports from the testbench's package and count
+their failures there, so a run passes or fails as a sign-off run does.
+``make internal-bench`` builds it and makes the twelve sign-off runs. Its
+checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Checker
+     - Check
+     - Rule
+   * - Clock gate, bound into every ``ICGx1_ASAP7_75t_L``
+     - The enable is high at every edge from the second edge at which the
+       domain's reset pin is seen low to the second edge at which it is
+       seen high again.
+     - Design Specification, section 6, DR5
+   * - Clock gate
+     - Once the ports have been idle, with no workgroup allocated, for 4
+       ``clk`` cycles, the enable is low and the gated clock does not
+       pulse until the ports are busy again.
+     - Design Specification, section 6
+   * - Slice, bound into ``msb_slice``
+     - In every cycle in which a holding buffer head requests a bank whose
+       queue has room, exactly one requesting head is granted. No head is
+       granted to a queue that holds 6 words and is read.
+     - Design Specification, sections 2.3 and 2.4
+   * - Slice
+     - A queue writes its head into the SRAM in every cycle in which it
+       holds a word and its bank is not read.
+     - Design Specification, section 2.4
+   * - Slice
+     - A requesting head waits for at most three grants of its bank to
+       other inputs.
+     - Design Specification, section 2.3
+
+The gate checker acts only on the units' own gates, whose cell instances
+are named ``u_icg``, because synthesis adds gates of its own for load
+enables. It tells ``clk`` from ``pclk`` by the period of its clock. The
+testbench counts the ``clk`` edges since the ports were last busy or a
+workgroup was last allocated in the model, and the checker reads that
+count. The slice checker rebuilds the holding buffers, the words in each
+bank queue and the read cycles from the slice ports alone. A credit marks a
+grant of that input's head at the edge before, an acknowledge marks a
+queue write at the edge before, and a read request marks a read in the
+next cycle. It starts again after each reset, once the pin has been high
+for two edges, because the slice registers its reset once more. In each
+bank saturation round it also requires at least 64 cycles in which all
+four inputs request one bank, which shows that the round did saturate it.
+
+All twelve runs passed on the RTL of this revision in Verilator (``make
+internal-bench``) and in the four-state simulator. The gate checker found
+all 56 gates of the units, and every run checked each of them through its
+power-on reset, and no gate was open more than 1 cycle after the ports fell quiet,
+against the limit of 4. In ``test=slots`` the bank queues were full in
+2,324 cycles, 572 of them with a read, so the full flag is reached, and
+all four inputs requested one bank in 3,642 cycles. No head waited for
+more than 3 grants to other inputs in any run.
+
+Each check was shown to fail on a bad input. Each patch in
+``tests/cases/mutants/`` brings back one surviving mutant's change, in
+every copy of its module. ``make internal-cases`` builds the internal bench
+with one patch at a time, leaves out the RTL's own assertions as the
+sign-off command's mutant runs do, and requires the run named to fail with
+the message given. The last case runs the sign-off bench alone, for its
+port check in bank saturation. The cases are listed below.
+
+=========================  ==========================  ============  ==========================
+Case                       Change                      Run           Failure
+=========================  ==========================  ============  ==========================
+``gate_held_open``         Bank gate enable held at 1  ``idle``      Gate enabled after quiet
+``gate_reset_dropped``     Reset left out of the bank  ``bound``     Gate closed in a reset
+                           gate enable
+``gate_reset_inverted``    Reset inverted in the bank  ``bound``     Gate closed in a reset
+                           gate enable
+``arbiter_gate_closed``    Arbiter gate enable held    ``bound``     Gate closed in a reset
+                           at 0
+``gate_test_enable``       Test enable of every gate   ``idle``      Gated clock pulsed after
+                           inverted                                  quiet
+``queue_full_inverted``    Full flag inverted          ``workload``  No grant with room
+``queue_full_stuck``       Full flag held at 1         ``workload``  No grant with room
+``arbiter_fixed_order``    Order updated without a     ``slots``     Input waited for 4 grants
+                           grant
+``arbiter_fixed_order``,   As above, sign-off bench    ``slots``     Port stalled more than 8
+sign-off bench                                                       cycles
+=========================  ==========================  ============  ==========================
+
+5.3 Proofs
+----------
+
+Three mutants were claimed to change no output. Each claim is checked
+with SymbiYosys by assertions over every state that the units concerned
+can reach after a power-on reset, with the ABC PDR engine. Two of the
+claims are proved. The third is proved only under a premise whose own
+proof has not finished, so its mutant stays a survivor. The harnesses in
+``tests/formal/`` instantiate the units' RTL with the project's model of
+the clock gate cell, so the gated clocks and their latches are modelled.
+Every clock and every other input is free, and each unit left out is
+replaced by free inputs, which allows more behaviour than the design has.
+``make proofs`` runs the finished proofs and ``make proofs-open`` the
+unfinished one, and only a PASS counts. A time-out, an error or an
+undecided engine fails the target. The proofs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 16
+
+   * - Proof
+     - Units
+     - Assertion
+     - Answers
+   * - ``release_retire``
+     - Release engine
+     - ``issue_valid & issue_last`` equals ``issue_last``.
+     - Top, draw 1, mutant 19
+   * - ``release_busy``
+     - Slot allocator, release engine
+     - The current and the next meshlet hold valid tags, and
+       ``~any_tag_valid & ~busy`` is the same with the busy term of the
+       mutant.
+     - Top, draw 2, mutant 110
+   * - ``release_table``
+     - Slot allocator, release-order table
+     - A granted table read of a valid tag returns the slot that the tag
+       map holds for it.
+     - Supports ``slot_owner``
+   * - ``slot_owner``
+     - Slot allocator, release engine, empty flag
+     - Every allocated slot has an owner, so no slot is allocated while
+       the block's empty flag is set. Not finished.
+     - Premise of ``slot_base``
+   * - ``slot_base``
+     - Reset synchronizers, APB block, slot allocator, empty flag
+     - Bit 2 of slot 13's base is 1 whenever a valid tag maps to slot 13,
+       given the premise.
+     - Top, draw 1, mutant 22, not answered
+
+Each assertion closes its claim as follows. Mutant 19 feeds
+``issue_last`` alone to the allocator's retire input, so the assertion is
+the claim itself. The engine's busy term reaches nothing but the block's
+empty flag, where it stands beside ``~any_tag_valid``, so the assertion of
+``release_busy`` covers mutant 110. A slot's base is read only by the
+address generators, for a word whose tag is valid, through the tag map, so
+mutant 22's stuck bit would never be read at another value.
+
+Slot 13 exists only at 4 units, where its base of 52 units has bit 2 set.
+Its base could have that bit clear only if the slot size changed while
+slot 13 could still be taken, and the size changes only while the block is
+empty. ``slot_base`` takes as its premise that no slot is allocated then,
+with the release engine left out, and is proved. Without the premise it
+fails: with the engine's inputs free, a counterexample retires every tag
+without returning its slot, changes the size to 32 units while 12 slots
+stay allocated, and takes slot 13 with a base of 32 units. ``slot_owner`` states the premise with the invariants
+that carry it and takes from ``release_table`` that a read of a valid tag
+returns the tag map's slot. The engine ran for an hour on each of two
+earlier forms of that harness without an answer. Induction over 12 steps
+then showed which invariants were missing, and with those added the
+solver gave no answer in 25 minutes. Mutant 22 therefore stays a
+survivor.
+
+A proof's power-on reset holds each reset pin low until its clock has
+risen twice (three times for both clocks in ``slot_base``). The table's
+proof holds ``scan_en`` low, because the macro is disabled in scan. The
+``slot_owner`` harness keeps the address generators' one-line lookup of a
+head's tag in the map. Both slot harnesses leave the busy flags of the
+other units free.
+
+Each harness was shown to fail on a wrong property, the unfinished one
+included. ``make proof-cases`` patches one harness at a time with a patch
+from ``tests/cases/formal/`` and requires a counterexample to the assertion
+named.
 
 6 Readings of the Specification
 ===============================
@@ -446,39 +645,61 @@ plusargs, and the latency test from ``tb/latency/latency.f`` with top
 It shows unknown values that Verilator hides, so every run should pass in
 both before a change lands.
 
+The internal bench, its bad-input cases and the proofs of section 5 have
+make targets of their own, which ``make ci`` does not run. The times are
+those of one run on two CPUs of the project's machine while a sign-off run
+shared it.
+
+========================  ===================================================  ==========
+Target                    What it does                                         Time
+========================  ===================================================  ==========
+``make internal-bench``   Builds the internal bench and makes the twelve runs  1.5 min
+``make internal-cases``   Builds and runs the bench on each case of 5.2        15 min
+``make proofs``           Runs the four finished proofs of section 5.3         5 min
+``make proofs-open``      Runs the unfinished proof, which fails at its limit  60 min
+``make proof-cases``      Runs each harness on its wrong property              2 min
+``make survivors``        All but the unfinished proof                         24 min
+========================  ===================================================  ==========
+
 8 Results
 =========
 
 Every run passed in both simulators on the RTL of this revision, with the
 twelve plusargs entries below and ``+period_ns=0.952``. Run
 ``test=random`` also passed with seeds 2 to 9 in Verilator and 2 to 6 in
-the four-state simulator. The times are wall-clock seconds on the
-project's machine, for the run alone in Verilator and for compiling and
-running in the four-state simulator. The Verilator build takes about 3
-minutes. The figures are from Verilator. The four-state simulator draws
-other random values, so its seeded figures differ (slot size 14 units in
-``test=random``).
+the four-state simulator. The times are wall-clock seconds, for the run
+alone in Verilator, from the sign-off run ``mut_top_d1``, and for compiling
+and running in the four-state simulator, from runs by hand. Both were made
+on the project's machine while a whole sign-off run shared it. The
+Verilator build takes about 3 minutes. The figures are from Verilator. The
+four-state simulator draws other random values, so its seeded figures
+differ (slot size 16 units in ``test=random``).
 
 =========================  =========  ===========  ===============================
 Run                        Verilator  Four-state   Figures
 =========================  =========  ===========  ===============================
-``test=workload``          0.15       0.78         ``meshlet_cycles`` 195
-``test=random``            0.17       0.91         slot size 11 units at seed 1
-``test=slots``             1.52       1.22         132 to 142 stall cycles under
-                                                   bank pressure
-``test=dr1``               0.29       0.95         29 stalled descriptors, 50 early
-``test=reset_clk``         0.07       0.36
-``test=reset_pclk``        0.20       0.44
-``test=apb``               0.09       0.21         at most 3 wait states
-``test=violations``        0.03       0.19
-``test=zero``              0.04       0.18
-``test=disable``           0.03       0.17
-``test=bound``             0.02       0.16         first beat 15 cycles
-``test=idle``              0.10       0.35         idle window 3013 to 5869 ns
-Total                      2.71       5.92
+``test=workload``          0.15       1.02         ``meshlet_cycles`` 195
+``test=random``            0.15       1.46         slot size 11 units at seed 1
+``test=slots``             1.95       2.51         132 to 142 stall cycles under
+                                                   bank pressure, port stalls of
+                                                   3 to 5 cycles in saturation
+``test=dr1``               0.29       1.07         29 stalled descriptors, 50 early
+``test=reset_clk``         0.07       0.51
+``test=reset_pclk``        0.39       0.78
+``test=apb``               0.09       0.58         at most 3 wait states
+``test=violations``        0.04       0.46
+``test=zero``              0.06       0.48
+``test=disable``           0.04       0.46
+``test=bound``             0.02       0.43         first beat 15 cycles
+``test=idle``              0.10       0.62         idle window 3013 to 5869 ns
+Total                      3.35       10.38
 =========================  =========  ===========  ===============================
 
-The latency test gives 5 cycles on all 773 beats in both simulators.
+The latency test gives 5 cycles on all 773 beats in both simulators. The
+sign-off command's gate-level check passed all twelve runs on the
+synthesized and the routed netlists of both levels, in
+``build/signoff/mut_gatesim_top`` and ``mut_gatesim_slice`` (24 of 24
+items each).
 
 In Verilator 5.046 a function call written inside the argument list of
 ``new()`` is passed as 0. Earlier revisions of the testbench built every
@@ -506,100 +727,165 @@ every run of a copy that builds words as before (all 21,392 kept words of
 copy of the bank queue whose full flag is held at 0 and whose assertions
 are removed, while every other run passes on that copy. The slot sweep and
 the back-to-back descriptors of ``test=zero`` each caught mutants that the
-earlier runs missed (section 9).
+earlier runs missed (section 9). The port check of bank saturation fails
+on the arbiter case of section 5.2 (ports 0 and 1 stalled for 68 and 66
+cycles in a row).
 
 9 Mutants and Coverage
 ======================
 
 The sign-off command's coverage and mutant checks were run on both levels
-with the twelve runs. The slice is tested where it stands in the top, so
-its figures come from the same runs. Draw 1 is the sign-off draw, and
-draw 2 (``--seed 2``) shows that the runs are not tuned to one draw. The
-bars are 26 of 30 mutants over all modules, 14 of 20 in control logic, and
-90% of lines and of branches. The results are listed below. No coverage
-exclusion is needed.
+with the twelve runs of this revision, as ``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``, once
+without and once with ``--seed 2``, into ``build/signoff/mut_top_d1``,
+``mut_top_d2``, ``mut_slice_d1`` and ``mut_slice_d2``. The slice is tested
+where it stands in the top, so its figures come from the same runs. Draw 1
+is the sign-off draw, and draw 2 shows that the runs are not tuned to one
+draw. The bars are 26 of 30 mutants over all modules, 14 of 20 in control
+logic, and 90% of lines and of branches. Every run passed, and the
+results are listed below. No coverage exclusion is needed.
 
-================  ====  ========  ========  =====  ========
-Level             Draw  All       Control   Lines  Branches
-================  ====  ========  ========  =====  ========
-``tungsten_msb``  1     27 of 30  19 of 20  100%   100%
-``tungsten_msb``  2     30 of 30  19 of 20  100%   100%
-``msb_slice``     1     30 of 30  16 of 20  100%   100%
-``msb_slice``     2     30 of 30  15 of 20  100%   100%
-================  ====  ========  ========  =====  ========
+================  ====  ========  ========  =====  ========  ========
+Level             Draw  All       Control   Lines  Branches  Run time
+================  ====  ========  ========  =====  ========  ========
+``tungsten_msb``  1     27 of 30  19 of 20  100%   100%      751 s
+``tungsten_msb``  2     30 of 30  19 of 20  100%   100%      719 s
+``msb_slice``     1     30 of 30  17 of 20  100%   100%      312 s
+``msb_slice``     2     30 of 30  17 of 20  100%   100%      341 s
+================  ====  ========  ========  =====  ========  ========
 
-The first runs of this revision left the survivors below, which the
-testbench changes of this revision now catch.
+The twelve bench runs together took 3.3 to 3.5 seconds of simulation in
+each of the four runs. The mutants that the sign-off command proved
+equivalent or set aside are not counted above. Random attribute words, the
+slot sweep and the back-to-back descriptors of ``test=zero`` catch
+mutants 21, 23 and 27 of the top's draw 1, mutant 102 of its draw 2, and
+mutants 4 and 27 of the slice's draw 1, which earlier revisions missed.
 
-================  ====  ======  ===================================  ==========================
-Level             Draw  Mutant  Change                               Answered by
-================  ====  ======  ===================================  ==========================
-``tungsten_msb``  1     21      Bit 10 of slot 9's primitive         Slot sweep at 5 and 6
-                                attribute address stuck at 0         units
-``tungsten_msb``  1     23      Bit 2 of slot 8's VA stuck at 0      Slot sweep at 4 units
-``tungsten_msb``  1     27      Bit 44 of lane 3 of the return       Random attribute words
-                                register stuck at 0
-``tungsten_msb``  2     102     Commit stage's word offset loaded    Back-to-back descriptors in
-                                while the commit waits for a         ``test=zero``
-                                header read
-``msb_slice``     1     4       Row bit 5 of one SRAM stuck at 1     Random attribute words
-``msb_slice``     1     27      Bit 63 of bank 2's queue input       Random attribute words
-                                stuck at 0
-================  ====  ======  ===================================  ==========================
+The mutants that survived the earlier runs, and those that still survive
+in the sign-off command's check, are listed below for each level and
+draw. A mutant answered by the internal bench or by a proof still counts
+as a survivor there, because the sign-off bench may not reach inside the
+design and the sign-off command's own proof gives up after about a
+minute. Sections 5.2 and 5.3 describe the internal bench and the proofs.
 
-Each remaining survivor was traced to the behaviour it changes. None
-changes an output that the Interface Specification defines, so no test at
-the ports can catch it. They are listed below.
+The top level, draw 1, is listed below.
 
-================  ====  ======  ===================================  ===================================
-Level             Draw  Mutant  Change                               Why no test catches it
-================  ====  ======  ===================================  ===================================
-``tungsten_msb``  1     10      Test pin of the clock gate of bank   The gate stays open. The bank's
-                                2 in slice 0 inverted                flops hold their values in every
-                                                                     cycle in which it would close, so
-                                                                     only power changes.
-``tungsten_msb``  1     19      ``issue_valid`` stuck at 1 in        ``issue_last`` is set only together
-                                ``issue_valid & issue_last``         with ``issue_valid``, so the
-                                                                     mutant is equivalent.
-``tungsten_msb``  1     22      Bit 2 of slot 13's base stuck at 1   Slot 13 exists only at 4 units,
-                                                                     where its base of 52 units has
-                                                                     bit 2 set.
-``tungsten_msb``  1     102     Return header loaded on every beat   ``pa_header`` is defined only on
-                                                                     first beats (section 4).
-``tungsten_msb``  2     110     Current and next flags dropped from  Both flags are set only for an
-                                the release engine's busy term       allocated tag, whose valid flop
-                                                                     already holds EMPTY at 0.
-``msb_slice``     1     93      Bank 2's clock gate held open        Power only, as mutant 10 of the
-                                                                     top.
-``msb_slice``     1     94      Reset dropped from bank 2's clock    A bank whose gate is closed is
-                                gate enable                          idle, and an idle bank acts as a
-                                                                     reset one. Only a power-up state
-                                                                     that no input produces differs.
-``msb_slice``     1     102     Full flag of bank 0's queue          Room falls before every read, so
-                                inverted                             the queue never fills. Only the
-                                                                     cycle in which a write enters the
-                                                                     queue changes, and no specified
-                                                                     timing depends on it.
-``msb_slice``     1     108     Grant term of the arbiter's order    The round robin becomes a fixed
-                                update inverted                      order, which delays writes and
-                                                                     loses none. The order is not
-                                                                     specified.
-``msb_slice``     2     94      Acknowledge slot loaded in every     Only ``ack_slot`` while
-                                cycle in bank 2                      ``ack_valid`` is 0 changes, which
-                                                                     section 8 leaves undefined.
-``msb_slice``     2     96      Reset inverted in bank 0's clock     The gate stays open while running,
-                                gate enable                          so only power changes, and the
-                                                                     reset differs as for mutant 94 of
-                                                                     draw 1.
-``msb_slice``     2     97      As mutant 108 of draw 1              As mutant 108 of draw 1.
-``msb_slice``     2     100     Full flag of bank 2's queue stuck    As mutant 102 of draw 1.
-                                at 1
-``msb_slice``     2     101     Arbiter's clock gate enable stuck    The order flops keep their
-                                at 0                                 power-up value, which the
-                                                                     testbench cannot set. A
-                                                                     consistent order is a fixed
-                                                                     priority, as mutant 108 of draw 1.
-================  ====  ======  ===================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - Mutant
+     - Change
+     - Sign-off
+     - Answered by
+   * - 10
+     - Test pin of the clock gate of bank 2 in slice 0 inverted, so the
+       gate stays open
+     - survives
+     - Gate check of the internal bench: the gated clock pulses in every
+       idle cycle (case ``gate_test_enable``). Only power changes, so no
+       port shows it.
+   * - 19
+     - ``issue_valid`` stuck at 1 in ``issue_valid & issue_last``
+     - survives
+     - Proof ``release_retire``.
+   * - 22
+     - Bit 2 of slot 13's base stuck at 1
+     - survives
+     - Not answered. Proof ``slot_base`` holds under the premise that no
+       slot is allocated while the block is empty, whose proof
+       ``slot_owner`` has not finished (section 5.3). No test at the ports
+       can reach the difference if the claim holds.
+   * - 102
+     - Return header loaded on every beat
+     - survives
+     - Interface Specification, section 4: ``pa_header`` is defined only
+       on the first beat.
+
+The top level, draw 2, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - Mutant
+     - Change
+     - Sign-off
+     - Answered by
+   * - 110
+     - Current and next flags dropped from the release engine's busy term
+     - survives
+     - Proof ``release_busy``.
+
+The slice, draw 1, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - Mutant
+     - Change
+     - Sign-off
+     - Answered by
+   * - 93
+     - Bank 2's clock gate held open
+     - survives
+     - Gate check of the internal bench: the enable stays high while idle
+       (case ``gate_held_open``). Only power changes.
+   * - 94
+     - Reset dropped from bank 2's clock gate enable
+     - survives
+     - Gate check of the internal bench: the gate is closed in a reset
+       (case ``gate_reset_dropped``). Only a power-up state that no input
+       produces behaves differently at the ports.
+   * - 102
+     - Full flag of bank 0's queue inverted
+     - survives
+     - Room check of the internal bench: a request to a queue with room
+       gets no grant in a read cycle (case ``queue_full_inverted``), which
+       the Design Specification, section 2.4, forbids. At the ports only
+       the cycle in which a word enters changes.
+   * - 108
+     - Grant term of the arbiter's order update inverted
+     - caught, ``test=slots``
+     - Bank saturation: two ports stall for 66 and 68 cycles. The round
+       robin check of the internal bench fails as well (case
+       ``arbiter_fixed_order``).
+
+The slice, draw 2, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - Mutant
+     - Change
+     - Sign-off
+     - Answered by
+   * - 94
+     - Acknowledge slot loaded in every cycle in bank 2
+     - survives
+     - Interface Specification, section 8: ``ack_slot`` gives the slot of
+       the word that ``ack_valid`` acknowledges and has no other meaning.
+   * - 96
+     - Reset inverted in bank 0's clock gate enable
+     - survives
+     - Gate check of the internal bench: the gate is closed in a reset
+       (case ``gate_reset_inverted``).
+   * - 97
+     - As mutant 108 of draw 1
+     - caught, ``test=slots``
+     - Bank saturation, as mutant 108 of draw 1.
+   * - 100
+     - Full flag of bank 2's queue stuck at 1
+     - survives
+     - Room check of the internal bench (case ``queue_full_stuck``).
+   * - 101
+     - Arbiter's clock gate enable stuck at 0
+     - caught, ``test=slots``
+     - Bank saturation: the order flops keep their power-up value, which
+       gives a fixed order. The gate check of the internal bench also
+       fails in every reset (case ``arbiter_gate_closed``).
 
 10 Limits
 =========
@@ -631,10 +917,42 @@ cover them.
   netlists.
 * Mutants that change only power, only outputs that the specification
   leaves undefined, or only the behaviour from a power-up state that no
-  reset produces cannot be caught (section 9).
-* The bank pressure rounds choose their words with the design package's
-  address hash. If the hash changes they still pass, but may no longer
-  fill a queue.
+  reset produces cannot be caught by the sign-off bench (section 9). The
+  internal bench catches those in the clock gates and the bank queues, but
+  the sign-off command's check does not see it, so they still count as
+  survivors there.
+* The internal bench runs on the RTL in both simulators, not on the
+  netlists. In the netlists the gates are resized to other cells, and
+  synthesis adds gates of its own, so the gate checker would find no gate
+  of its kind. The slice checker is bound by module name and would act on
+  the slice netlist, but it was not run there.
+* A gate's closure is measured from the cycle in which the ports fall
+  quiet and the model holds no workgroup, not from the unit's own last
+  activity, which the checker cannot see. No gate was open more than 1
+  cycle after that point, against the limit of 4. The rule is checked only while
+  the buffer is enabled, because the APB block's gate stays open while it
+  is disabled and empty.
+* The slice checker judges a grant one edge late, from the credit that the
+  holding buffer returns from a register, and a queue write from its
+  acknowledge. A slice whose credit or acknowledge timing changed would
+  first fail these checks.
+* The port check of bank saturation allows twice the stall that the round
+  robin gives. An unfair order that delays a port by fewer than 4 extra
+  cycles passes it, and only the internal bench's round robin check
+  catches that.
+* The bank pressure and saturation rounds choose their words with the
+  design package's address hash. If the hash changes they still pass, but
+  may no longer fill a queue or saturate a bank. The internal bench then
+  fails its saturation count, and its queue figures show whether a queue
+  still fills.
+* Mutant 22 of the top's draw 1 is neither caught nor proved equivalent.
+  Its claim rests on a premise whose proof has not finished (section 5.3).
+* The proofs hold for the units in their harnesses, with every input that
+  they leave out free, after a power-on reset in which each reset pin is
+  low for two or three edges of its clock. They model the clock gate cell
+  by the project's simulation model, and the table by a model without
+  unknown values, with ``scan_en`` held low. Neither is the kit's or the
+  macro's own view.
 * Runs were made at the sign-off period only. The checks count cycles, so
   another period changes no expected value.
 * Each random run covers the shapes that its seed draws. Only the seeds
