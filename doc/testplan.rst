@@ -348,7 +348,9 @@ with ``hash_bank`` and ``hash_slice`` of the design's package, which only
 shape the stimulus and set no expected value. The run prints the port
 stall cycles of each round (132 to 142 at seed 1).
 
-Bank saturation puts all four inputs of one slice on one bank. At 32 units
+Bank saturation puts all four inputs of one slice on one bank. The bench
+already has the twelve runs that the sign-off command allows, so it is the
+last phase of ``test=slots``, which is set to 32 units by then. At 32 units
 a workgroup of 2,048 words sends its 128 words of one bank class and one
 slice first, each port taking every fourth of them, and the rest after.
 While those words go in, no meshlet is released, so the bank is not read
