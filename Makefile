@@ -12,6 +12,7 @@ RESTAMP := $(shell python3 scripts/restamp.py $(BUILD)/.content)
 include tests/own.mk
 include tests/mutants.mk
 -include tests/flat.mk
+-include tests/analysis.mk
 -include tests/depth.mk
 
 SIGNOFF        ?= signoff
@@ -154,7 +155,7 @@ handoff-cases: $(SLICE_DIR)/5_detail_place.odb
 # the sign-off runs' parasitics and reports, so it is made last, and its
 # manifest must equal the committed one. Every step runs, and the target
 # fails at the end if one did.
-OWN_CHECKS     := scan-shift-slice scan-shift-top reset-x idle-power flat-timing latency check-shape
+OWN_CHECKS     := scan-shift-slice scan-shift-top reset-x idle-power flat-timing vt-mix latency check-shape
 PIN_CHECKS     := check-pins-slice check-pins-top
 
 .PHONY: signoff
