@@ -554,11 +554,11 @@ fails: with the engine's inputs free, a counterexample retires every tag
 without returning its slot, changes the size to 32 units while 12 slots
 stay allocated, and takes slot 13 with a base of 32 units. ``slot_owner`` states the premise with the invariants
 that carry it and takes from ``release_table`` that a read of a valid tag
-returns the tag map's slot. The engine ran for an hour on each of two
-earlier forms of that harness without an answer. Induction over 12 steps
-then showed which invariants were missing, and with those added the
-solver gave no answer in 25 minutes. Mutant 22 therefore stays a
-survivor.
+returns the tag map's slot. The engine ran for an hour and a half on each
+of two earlier forms of that harness without an answer. Induction over 12
+steps then showed which invariants were missing. With those added, the
+induction solver gave no answer in 25 minutes, and the engine none in the
+hour of ``make proofs-open``. Mutant 22 therefore stays a survivor.
 
 A proof's power-on reset holds each reset pin low until its clock has
 risen twice (three times for both clocks in ``slot_base``). The table's
