@@ -87,3 +87,26 @@ drc-coverage:
 	  --report $(ANALYSIS_DIR)/drc_coverage_slice.txt
 	$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/tungsten_msb $(wildcard $(SIGNOFF_OUT)/top_drc_seed*) \
 	  --report $(ANALYSIS_DIR)/drc_coverage_top.txt
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+# Each analysis must stop on input that it cannot read, with the message
+# given. The coverage case mixes the draws of the two levels.
+ANALYSIS_CASES := tests/cases/analysis
+
+# $(call analysis_expect,CASE,MESSAGE,COMMAND)
+analysis_expect = if $(3) > $(ANALYSIS_DIR)/$(1).out 2>&1; then \
+    echo "case $(1): the analysis passed a bad input"; exit 1; \
+  elif grep -q "$(2)" $(ANALYSIS_DIR)/$(1).out; then \
+    echo "case $(1): failed as it must"; \
+  else \
+    echo "case $(1): failed for another reason, see $(ANALYSIS_DIR)/$(1).out"; exit 1; \
+  fi
+
+.PHONY: analysis-cases
+analysis-cases:
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(call analysis_expect,cut_report,holds no complete path,python3 scripts/analysis/worst_paths.py cut=$(ANALYSIS_CASES)/cut_report.rpt)
+	@$(call analysis_expect,no_cells,no hold cell in the table,python3 scripts/analysis/hold_groups.py $(ANALYSIS_CASES)/no_cells.tsv --level top)
+	@$(call analysis_expect,mixed_draws,checked another GDS,$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/msb_slice $(SIGNOFF_OUT)/tungsten_msb)

@@ -51,6 +51,9 @@ def main():
     size = None
     layouts = set()
     for run in arguments.runs:
+        if not (Path(run) / "report.json").is_file():
+            print(f"drc coverage: FAIL, {run} holds no report.json")
+            return 1
         report = json.loads((Path(run) / "report.json").read_text())
         check = report["checks"].get("drc")
         if not check or check["status"] in ("n/a", "not run"):
