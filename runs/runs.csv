@@ -43,3 +43,7 @@ T12,tungsten_msb,top RTL with 12 clk chains,6,global route (slice abstract of R7
 T13,tungsten_msb,top RTL with 12 clk chains,6,final (slice of R8; ECO by corner),0,0,70.3,8.1,0,0,7685.0,46303,0.536,top_routed.rst
 T14,tungsten_msb,top RTL with 12 clk chains,6,final (M5 and M6 at 5.4 um; sign-off FAIL ir),0,0,43.6,5.6,0,0,7715.1,46517,0.526,top_routed.rst
 T15,tungsten_msb,top RTL with 12 clk chains,6,final (M6 at 10.8 um; sign-off all checks pass),0,0,33.8,8.1,0,0,7652.0,45473,0.535,top_routed.rst
+R9,msb_slice,depth 6 RTL,6,final (scan chains by clock net),0,0,186.1,9.1,0,0,2756.4,13885,0.549,hold_cells.rst
+T16,tungsten_msb,top RTL with 12 clk chains,6,final (slice of R9; scan chains by clock net),0,0,54.6,2.4,0,0,7525.4,44066,0.534,hold_cells.rst
+T17,tungsten_msb,top RTL with 12 clk chains,6,final (port nets held; sign-off FAIL electrical; layout not kept),-,-,-,-,0,0,-,-,-,hold_cells.rst
+T18,tungsten_msb,top RTL with 12 clk chains,6,final (scan_en buffers held; ECO hold margin 12 ps; sign-off PASS),0,0,52.3,10.2,0,0,7560.2,44056,0.535,hold_cells.rst
