@@ -86,3 +86,32 @@ crossbar's clock gate, at +35.1 ps flat. The top's sign-off times the same
 path through the slice's SS view at +61.0 ps, so the view reads this
 output about 26 ps faster than the slice's netlist does. The flat margin
 stays positive, and the cause has not been traced.
+
+5 Layouts of Runs R9 and T18
+============================
+
+``make flat-timing`` was run on the layouts of slice run R9 and top run
+T18 with the reference registers of the top's whole sign-off on T18. The
+worst slack in ps is listed below.
+
+=====  ======  =====  =======  ===========  ===========  ========
+Mode   Corner  Check  Flat     Inside top   Inside       Across a
+                                            slices       boundary
+=====  ======  =====  =======  ===========  ===========  ========
+func   SS      setup  +53.8    +67.9        +274.1       +53.8
+func   SS      hold   +24.1    +24.1        +24.5        +59.0
+func   FF      setup  +236.1   +236.1       +501.5       +311.7
+func   FF      hold   +8.6     +12.0        +8.6         +15.7
+shift  SS      hold   +24.1    +24.1        +24.5        +59.0
+shift  FF      hold   +8.6     +12.0        +8.6         +15.7
+=====  ======  =====  =======  ===========  ===========  ========
+
+The worst flat hold now lies inside a slice at FF, 2.0 ps above the
+slice's sign-off (+6.6 ps) and 0.1 ps below the slice's own flow timing.
+Inside the top, flat hold at FF is +12.0 ps. The worst flat setup is the
+same crossbar gate path as in section 4, at +53.8 ps, 14.4 ps below the
+top's sign-off figure of +68.2 ps. The flat margin is positive in every
+mode and corner because each level keeps its own hold margin and the port
+budgets count from the registers that the top's sign-off uses. The
+four sessions took 355 s at one thread each.
+

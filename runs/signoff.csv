@@ -21,16 +21,16 @@ tungsten_msb,bench_idle_start_ns,3013
 tungsten_msb,bench_load_end_ns,2328
 tungsten_msb,bench_load_start_ns,843
 tungsten_msb,bench_meshlet_cycles,195
-tungsten_msb,cell_area_um2,7652.01
+tungsten_msb,cell_area_um2,7560.15
 tungsten_msb,core_area_um2,135210
 tungsten_msb,die_area_um2,136901
 tungsten_msb,excepted_endpoints,324
 tungsten_msb,exceptions,18
-tungsten_msb,hold_slack_ns,0.006811
+tungsten_msb,hold_slack_ns,0.008231
 tungsten_msb,max_delays_ns,10.952
 tungsten_msb,period_ns,0.952
-tungsten_msb,power_mw,211.801
-tungsten_msb,setup_slack_ns,0.053744
+tungsten_msb,power_mw,212.023
+tungsten_msb,setup_slack_ns,0.068173
 tungsten_msb,synth_cells,30883
 tungsten_msb,timed_endpoints,53396
-tungsten_msb,wire_length_um,854698
+tungsten_msb,wire_length_um,858684
