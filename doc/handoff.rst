@@ -11,9 +11,9 @@ Tungsten-MSB Hand-off Notes
 
 Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
-``fakeram7_128x64`` macros. The signed-off layouts are those of top run T15
-(tree of commit 91d991d) and slice run R8 (tree of commit 048dbaa). Every
-figure below names the run that made it. Figures that rest on the
+``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
+and slice run R9, built from the flow of commit e3feef6, which later
+commits leave unchanged. Every figure below names the run that made it. Figures that rest on the
 typical-only SRAM views are estimates (section 6).
 
 1.1 Package
@@ -54,31 +54,22 @@ the port budgets (section 2.3). The package step replaces each call by the
 register found on the routed layout, reads the copy back and requires the
 same constraints.
 
-1.2 Parts not finished
-----------------------
+1.2 Limits of the package
+-------------------------
 
-The following parts were not finished when these notes were written:
+The package leaves out the following, so each must be taken from
+elsewhere or rebuilt:
 
-* The package target described here, its scripts and the committed
-  manifest were not yet in the repository. The committed ``handoff``
-  target is an earlier one, which brings both layouts up to date and copies
-  their GDS, netlists and flow views with the project's SDC.
 * The package holds no Liberty view of the top, though the Integration
-  Notes, section 1, list one and the top flow writes one (Top-Level
-  Floorplan, section 11).
+  Notes, section 1, list one. ``make top-views`` writes one for each corner
+  from the routed top, one corner a session (Top-Level Floorplan, section
+  11), but those views were not timed against the top's sign-off.
 * The three SPEF files of a level are identical apart from their date,
   since ASAP7 has one set of RC rules for every corner.
-* The stand-alone SDC of the top names one register for each clock, chosen
-  with all three corners loaded (``u_scoreboard.remaining[123]`` for
-  ``clk`` and ``u_apb.read_data_q[14]`` for ``pclk`` in the functional
-  mode), which is none of the registers of section 2.3. The shift copy
-  names macro and synchronizer clock pins. Neither copy has been compared
-  with the sign-off's timing, so the registers of section 2.3 should be
-  used.
-* The committed flow now orders each scan chain by clock net after the
-  tree (section 4.4). The layouts of runs T15 and R8 predate that change,
-  so a rebuild from the current tree has not been signed off, and the
-  package step refuses it until both sign-off runs are repeated.
+* The stand-alone SDC of each mode names one reference register for each
+  clock, chosen with all three corners loaded, while sign-off chooses one
+  at each corner (section 2.3). Where the two differ, the registers of
+  section 2.3 hold.
 
 2 Clocks and Port Budgets
 =========================
@@ -129,24 +120,24 @@ Sign-off counts every port budget from the clock arrival at one register,
 the register whose arrival lies nearest the mean arrival over the top's
 own registers. The slices count as blocks and their registers are left
 out of the mean. The register is chosen again at each corner after the
-clock tree. The registers that the top's sign-off chose in run T15 are
+clock tree. The registers that the top's sign-off chose in run T18 are
 listed below with the mean arrivals. Both are the same in the two modes.
 
 ======  =====  =========================================================  =========
 Corner  Clock  Reference clock pin                                        Mean (ps)
 ======  =====  =========================================================  =========
-SS      clk    ``u_slot_allocator.slot_prim_address[181]$_DFFE_PP_/CLK``  365.3
-TT      clk    ``u_slot_allocator.tag_slot[476]$_DFFE_PP_/CLK``           274.5
-FF      clk    ``u_scoreboard.remaining[137]$_DFF_P_/CLK``                223.2
-SS      pclk   ``u_apb.read_data_q[13]$_DFFE_PP_/CLK``                    106.4
-TT      pclk   ``u_apb.read_data_q[3]$_DFFE_PP_/CLK``                     79.0
-FF      pclk   ``u_apb.read_select_q[1]$_DFFE_PP_/CLK``                   63.4
+SS      clk    ``u_output_stage.fifo_entry[6][320]$_DFFE_PP_/CLK``        367.9
+TT      clk    ``u_ingress_port3.fifo_entry[0][86]$_DFFE_PP_/CLK``        275.1
+FF      clk    ``u_output_stage.fifo_entry[4][445]$_DFFE_PP_/CLK``        222.8
+SS      pclk   ``u_apb.read_data_q[21]$_DFFE_PP_/CLK``                    107.7
+TT      pclk   ``u_apb.read_data_q[26]$_DFFE_PP_/CLK``                    80.0
+FF      pclk   ``u_apb.read_data_q[16]$_DFFE_PP_/CLK``                    64.2
 ======  =====  =========================================================  =========
 
 The mean arrival of ``clk`` is the insertion delay that the cluster's clock
-tree sees behind the block's ``clk`` pin. Every one of the 1,211 registers
-on ``clk`` port paths clocks within 21.0 ps of the mean at every corner,
-against a limit of 47.6 ps.
+tree sees behind the block's ``clk`` pin. Every one of the 1,210 registers
+on ``clk`` port paths clocks within 12.7 ps of the mean at every corner,
+against a limit of 47.6 ps (top sign-off, run T18).
 
 2.4 Slice clock latency
 -----------------------
@@ -154,22 +145,24 @@ against a limit of 47.6 ps.
 The slices stay on the top's clock tree as sinks. Their Liberty views
 carry the insertion delay of the routed slice as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the top's tree balances each slice clock
-pin to the maximum. The figures of run T15 (Top-Level Floorplan, section
-8) are summarized below.
+pin to the maximum. The figures of run T18, from the clock summary of the
+package, are summarized below.
 
 ======  ==================  ==================  ==========================
-Corner  View latency (ps)   Slice mean (ps)     Slice registers after the
-                                                top's mean (ps)
+Corner  View latency (ps)   Slice mean (ps)     Slice pin plus view
+                                                maximum, less the top's
+                                                mean (ps)
 ======  ==================  ==================  ==========================
-SS      146 to 228          211.7               -6.7 to +9.2
-FF      84 to 149           127.8               +3.9 to +20.5
+SS      144 to 229          212.0               +14.6 to +20.0
+TT      105 to 176          157.6               +17.0 to +22.1
+FF      82 to 147           127.7               +19.0 to +24.1
 ======  ==================  ==================  ==========================
 
-The slice mean is the mean arrival over the slice's own registers in its
-sign-off on the layout of run R8 (157.6 ps at TT). The two
-``fakeram7_128x64`` macros join the tree above the clock gates and see
-their edge 113 to 121 ps before the top's registers at SS and 51 to 59 ps
-before them at FF.
+The slice mean is the mean arrival over the slice's own 4,770 registers in
+its sign-off on the layout of run R9. The two ``fakeram7_128x64`` macros
+join the tree above the clock gates. In run T15 they saw their edge 113 to
+121 ps before the top's registers at SS and 51 to 59 ps before them at FF.
+That figure was not measured again on run T18.
 
 3 Supply Feed and Power
 =======================
@@ -193,9 +186,12 @@ feed below, which is therefore an integration requirement:
 The drop is static, with ideal supplies at the feed points, so any drop in
 the bumps and the package comes on top of it.
 
-.. note::
-
-   The drop at 60 um and 80 um pitch is given in the run record of the supply-pitch study.
+A coarser array does not serve. On the layout of run T18, arrays at 60 um
+and 80 um gave 3.26% and 3.93% of drop on VDD, against the limit of 2.0%
+(Supply Pitch Study of the Top, section 2). With the M8 and M9 straps at
+half their pitch, 5.4 um, a scratch build of the top gave 1.76% at 60 um
+with routing and flow timing closed, but that grid has not been signed
+off and is not delivered (same record, section 4).
 
 3.2 Power and drop
 ------------------
@@ -206,19 +202,19 @@ The power at full load comes from the reference workload (run
 ================================  ==========  ================================
 Item                              Power       Source
 ================================  ==========  ================================
-``tungsten_msb``, total           211.8 mW    Top sign-off, run T15
-Top's own standard cells          28.8 mW     Top sign-off, run T15
+``tungsten_msb``, total           212.0 mW    Top sign-off, run T18
+Top's own standard cells          29.0 mW     Top sign-off, run T18
 Four slices                       174.1 mW    43.5 mW each, slice sign-off
-Two ``fakeram7_128x64``           8.9 mW      Top sign-off, run T15
-``msb_slice``, total              43.5 mW     Slice sign-off, layout of R8
-Slice standard cells              5.3 mW      Slice sign-off, layout of R8
-Eight ``fakeram_256x64``          38.3 mW     Slice sign-off, layout of R8
+Two ``fakeram7_128x64``           8.9 mW      Top sign-off, run T18
+``msb_slice``, total              43.5 mW     Slice sign-off, run R9
+Slice standard cells              5.3 mW      Slice sign-off, run R9
+Eight ``fakeram_256x64``          38.3 mW     Slice sign-off, run R9
 ================================  ==========  ================================
 
 Idle power was measured by ``make idle-power`` on the routed netlists of
-runs T15 and R8 with their parasitics, over the load and idle windows of
-the testbench's run ``test=idle``. The standard cells draw 59.65 mW at
-load and 1.39 mW at idle, which is 2.3% against the limit of 15%. The
+runs T18 and R9 with their parasitics, over the load and idle windows of
+the testbench's run ``test=idle``. The standard cells draw 60.05 mW at
+load and 1.43 mW at idle, which is 2.4% against the limit of 15%. The
 macros, read from their Liberty alone, draw 100.9 mW at load and 100.5 mW
 at idle, so their power barely falls when the block is idle.
 
@@ -229,10 +225,10 @@ slice.
 ================  ====  ====  =======  ============================  ===
 Level             Rail  Drop  mV       Worst point                   Run
 ================  ====  ====  =======  ============================  ===
-``tungsten_msb``  VDD   1.73  12.1     ``u_release_table`` macro     T15
-``tungsten_msb``  VSS   1.89  13.2     Feed node of ``u_slice1``     T15
-``msb_slice``     VDD   0.36  2.5      ``clkbuf_macro_5``            R8
-``msb_slice``     VSS   0.34  2.4      ``clkbuf_macro_5``            R8
+``tungsten_msb``  VDD   1.74  12.1     ``u_release_table`` macro     T18
+``tungsten_msb``  VSS   1.89  13.2     Feed node of ``u_slice1``     T18
+``msb_slice``     VDD   0.36  2.5      ``clkbuf_macro_5``            R9
+``msb_slice``     VSS   0.34  2.4      ``clkbuf_macro_5``            R9
 ================  ====  ====  =======  ============================  ===
 
 The top's figures rest on the slices' own power and on the macros' fixed
@@ -262,7 +258,7 @@ The chains hold 30,111 flops, and no chain mixes clocks or holds more than
 1,000 flops. Every chain inverts its data between ``scan_in`` and
 ``scan_out``. The scan pins lie on the south edge (Top-Level Floorplan,
 section 6). The shift check drove all 37 chains through the routed
-netlists of runs T15 and R8 and found no wrong bit.
+netlists of runs T18 and R9 and found no wrong bit.
 
 4.2 Shift and capture
 ---------------------
@@ -279,9 +275,9 @@ The test mode is set by ``scan_en`` alone, as follows:
   tester must keep ``scan_en`` stable for a whole 10 ns shift cycle on each
   side of a capture.
 
-In the shift mode of run T15 the worst setup slack is +1,659 ps at SS and
-the worst hold slack +6.8 ps at FF. The slice's sign-off gives +5,733 ps
-of setup in the shift mode. No test patterns were generated and no fault
+In the shift mode of run T18 the worst setup slack is +1,685.6 ps at SS
+and the worst hold slack +8.2 ps at FF. The slice's sign-off of run R9
+gives +5,733.0 ps of setup in the shift mode. No test patterns were generated and no fault
 coverage was measured. The equivalence checks of sign-off compare the
 netlists with ``scan_en`` at 0 only.
 
@@ -308,13 +304,13 @@ chain 12. No chain ends on a synchronizer's first stage.
 ---------------
 
 Full scan uses ``SDFH`` flops, swapped in after the floorplan and stitched
-by location after the first global placement. The layouts of runs T15 and
-R8 keep that order. The committed flow then orders every chain again after
-the clock tree so that the flops of one clock net follow each other. Each
-chain keeps its flops, its first flop and its last flop, so the chain
-lengths and ports do not change but ``scan_flops.csv`` does. The order
-was made to reduce the hold repair on shift paths that cross between
-gated branches. It has not yet been through sign-off (section 1.2).
+by location after the first global placement. Once the clock tree stands,
+the flow orders every chain again so that the flops of one clock net
+follow each other, which cut the hold cells on shift paths between gated
+branches (Hold Cells by Cause, section 2). Each chain keeps its
+flops, its first flop and its last flop, so the chain lengths and ports
+are those of the stitch, and ``scan_flops.csv`` gives the order of the
+signed-off layouts.
 
 5 Resets and Clock Domain Crossings
 ===================================
@@ -357,7 +353,7 @@ low over three rising edges of ``pclk``.
 Every crossing between ``clk`` and ``pclk`` lies inside the block. In the
 functional mode each is bounded to 952 ps without clock latency, and its
 hold is not checked. The crossings that the top's sign-off found in run
-T15 are listed below by entry of its configuration, 145 in all.
+T18 are listed below by entry of its configuration, 145 in all.
 
 ============  ======================================  =====  ================================
 Scheme        From                                    Count  Rule
@@ -404,27 +400,28 @@ left out.
 =================
 
 The sign-off DRC deck checks a fifth of the 10 um windows of the die in
-each draw, 287 of the top's 1,431 and 36 of the slice's 171. The draws run
-at each level and their union coverage are recorded in the DRC coverage
-run record. In the sign-off runs of T15 and R8 the deck found no
-violation. Markers in rules that the kit's stock blocks also break are not
-judged (216,750 markers in 17 rules at the top, 15,200 in 10 rules in the
-slice).
+each draw, 287 of the top's 1,431 and 36 of the slice's 171. Eleven draws
+of the slice of run R9 checked 94 of its windows together, and three
+draws of the top of run T18 checked 500 (Runs R9 and T18: DRC Draws and
+Coverage, section 2). No draw found a violation. Markers in rules that the
+kit's stock blocks also break are not judged (216,663 markers in 16 rules
+at the top and 15,150 in 10 rules in the slice, in the sign-off runs).
 
 ASAP7 has no LVS deck in the kit. The LVS check traces the metal and vias
 of the GDS to every cell pin, supplies included, and extracts no device.
-In run T15 it found no short, no open among 47,569 nets and no unlabelled
+In run T18 it found no short, no open among 46,152 nets and no unlabelled
 port among 1,346. At the top each slice is traced to its pins and is
 checked inside by its own run. What the checks left out is listed below.
 
 ===================  ==================================================
 Check                Not checked
 ===================  ==================================================
-DRC                  Four fifths of the windows in each draw, and the
-                     inside of the macros, which have no layout
+DRC                  The 77 slice windows and 931 top windows that no
+                     draw checked, and the inside of the macros, which
+                     have no layout
 LVS                  Devices, and the inside of the macros
 Antenna              Everything, since the kit has no antenna rules
-Equivalence          Scan mode, and 26 of 36,262 compare points at the
+Equivalence          Scan mode, and 32 of 36,262 compare points at the
                      top rest on 20,000 random cycles, not on a proof
 Drop                 Package and bump resistance, and dynamic drop
 Timing               Paths across the slice boundary flat, since the top
