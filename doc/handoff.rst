@@ -13,8 +13,9 @@ Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
 and slice run R9, built from the flow of commit e3feef6, which later
-commits leave unchanged. Every figure below names the run that made it. Figures that rest on the
-typical-only SRAM views are estimates (section 6).
+commits leave unchanged. Every figure below names the run that made it.
+Figures that rest on the typical-only SRAM views are estimates (section
+6).
 
 1.1 Package
 -----------
@@ -401,8 +402,8 @@ left out.
 
 The sign-off DRC deck checks a fifth of the 10 um windows of the die in
 each draw, 287 of the top's 1,431 and 36 of the slice's 171. Eleven draws
-of the slice of run R9 checked 94 of its windows together, and three
-draws of the top of run T18 checked 500 (Runs R9 and T18: DRC Draws and
+of the slice of run R9 checked 94 of its windows together, and four
+draws of the top of run T18 checked 575 (Runs R9 and T18: DRC Draws and
 Coverage, section 2). No draw found a violation. Markers in rules that the
 kit's stock blocks also break are not judged (216,663 markers in 16 rules
 at the top and 15,150 in 10 rules in the slice, in the sign-off runs).
@@ -416,7 +417,7 @@ checked inside by its own run. What the checks left out is listed below.
 ===================  ==================================================
 Check                Not checked
 ===================  ==================================================
-DRC                  The 77 slice windows and 931 top windows that no
+DRC                  The 77 slice windows and 856 top windows that no
                      draw checked, and the inside of the macros, which
                      have no layout
 LVS                  Devices, and the inside of the macros

@@ -19,7 +19,7 @@ then places each checked window on the die's grid from the shapes of its
 clipped GDS and counts the windows that the draws checked together. As a
 second count, the window files of all draws were hashed with the dates of
 their GDS records blanked, and the number of distinct contents agreed
-with the grid count to 2 windows in 502 at the top and exactly in the
+with the grid count to 2 windows in 577 at the top and exactly in the
 slice.
 
 2 Result
@@ -35,15 +35,15 @@ Level          Seeds       New windows, in seed order          Checked
 =============  ==========  ==================================  ===========
 ``msb_slice``  1 to 11     36, 22, 10, 4, 4, 1, 5, 5, 4, 1, 2  94 of 171
                                                                (55.0%)
-top            1 to 3      287, 123, 90                        500 of
+top            1 to 4      287, 123, 90, 75                    575 of
                                                                1,431
-                                                               (34.9%)
+                                                               (40.2%)
 =============  ==========  ==================================  ===========
 
 .. code-block:: text
 
    94 of 171 windows (55.0%) checked by 11 draws
-   500 of 1431 windows (34.9%) checked by 3 draws
+   575 of 1431 windows (40.2%) checked by 4 draws
 
 The draws are not uniform over the die. Eleven uniform draws of 36 would
 have checked about 158 of the slice's windows, and the last six draws
@@ -55,7 +55,7 @@ the other 64 was not found.
 3 Not Covered
 =============
 
-At the top, a draw took about 95 minutes at 3 jobs beside other runs, so
-only seeds 2 and 3 were completed. The remaining 931 windows of the top,
+At the top, a draw took 90 to 96 minutes at 3 jobs beside other runs, so
+only seeds 2 to 4 were completed. The remaining 856 windows of the top,
 and 77 of the slice, were not checked by the deck. No draw found a
 marker, so no fix was made in the flow.
