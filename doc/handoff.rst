@@ -13,7 +13,8 @@ Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
 and slice run R9, built from the flow of commit e3feef6, which later
-commits leave unchanged. Every figure below names the run that made it.
+commits leave unchanged, and are released as release 1.0, commit cf14afc.
+Every figure below names the run that made it.
 Figures that rest on the typical-only SRAM views are estimates (section
 6).
 

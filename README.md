@@ -9,78 +9,129 @@ per cycle. It is built on ASAP7 at 1.05 GHz in two levels: the top
 The withdrawn 256x128 SRAM shape is replaced by pairs of `fakeram_256x64`
 macros, 34 macros in all.
 
-![Routed top level: four slices on the south edge, the band above them, ingress in the west column and the output stage in the east column, supply straps above M7 hidden](runs/tungsten_msb_routed.png)
+![Routed top level of run T18: four slices on the south edge, the band above them, ingress in the west column and the output stage in the east column, supply straps above M7 hidden](runs/tungsten_msb_routed.png)
+
+## Release
+
+Release 1.0 is commit cf14afc, tagged `v1.0`. One call of
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit
+rebuilt both levels, ended the release sign-off of each in SIGNOFF PASS
+with nothing open (slice 30 checks, top 31), passed every own check and
+the pin checks, built the hand-off package with `make handoff` and found
+its manifest equal to the committed one, in 2 h 33 min
+(`runs/release_1.0.rst`).
+The figures below are those of the release layouts. Later commits add
+run records and documents only.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured
-results. Runs are named as in `runs/runs.csv`, or by the sign-off run that
-gave the figure. The RTL is frozen at commit 5cccfae (`runs/rtl_freeze.rst`).
-The slice figures come from its whole sign-off run on the tree of commit
-048dbaa and the top figures from its whole run on the tree of commit
-91d991d (run T15). Figures that rest on the typical-only SRAM views are estimates.
+results. The RTL is frozen at commit 5cccfae (`runs/rtl_freeze.rst`). The
+layouts are slice run R9 and top run T18 (`runs/runs.csv`), built from the
+flow of commit e3feef6, which later commits leave unchanged. A clean
+checkout rebuilds both exactly. Sign-off figures come from the whole
+`signoff run` of each level with `--record` in the working tree
+(`runs/msb_slice_signoff.txt`, `runs/tungsten_msb_signoff.txt`, figures
+in `runs/signoff.csv`), and the release runs on commit cf14afc gave the
+same figures. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk`, slice, setup and hold | 952 ps, slack >= 0 | +209.0 ps setup, +7.2 ps hold (estimate) | slice sign-off, all corners and modes |
-| Clock `clk`, top, setup and hold | 952 ps, slack >= 0 | +53.7 ps setup, +6.8 ps hold (estimate) | top sign-off, all corners and modes |
-| Flat timing across both levels | slack >= 0 | +35.1 ps setup (SS), +0.3 ps hold (SS), +1.2 ps hold (FF) | `make flat-timing`, routed netlists and SPEF |
+| Clock `clk`, slice, setup and hold | 952 ps, slack >= 0 | +209.0 ps setup, +6.6 ps hold (estimate) | slice sign-off, R9 |
+| Clock `clk`, top, setup and hold | 952 ps, slack >= 0 | +68.2 ps setup, +8.2 ps hold (estimate) | top sign-off, T18 |
+| Flat timing across both levels | slack >= 0 | +53.8 ps setup (SS), +8.6 ps hold (FF) | `make flat-timing` on R9 and T18 |
 | Placed timing, both levels | WNS >= -48 ps | 0 (+68.7 ps slice, +72.9 ps top) | runs P11 and T2 |
-| Sustained meshlet rate | <= 210 cycles | 195 cycles (model: 193) | bench run `test=workload` |
+| Sustained meshlet rate | <= 210 cycles | 195 cycles (model: 193) | top sign-off bench, `test=workload` |
 | Release latency | <= 7 cycles | 5 cycles on every uncontended beat | `make latency`, RTL assertion |
 | Port-level bound, write to first beat | 11 to 20 cycles | 15 cycles | bench run `test=bound` |
-| Idle power over full load | <= 15% | 2.3% of standard-cell power (estimate) | `make idle-power`, routed netlists and SPEF |
-| Static IR drop, slice | <= 1.0% | 0.36% VDD, 0.34% VSS | slice sign-off |
-| Static IR drop, top | <= 2.0% | 1.73% VDD, 1.89% VSS (estimate) | top sign-off, run T15 |
-| SLVT share of instances | <= 32% | 0.3% slice, 5.4% top | synthesis cell mix |
-| Partition utilization at start | 53% | 53.8% placed, 55.1% routed | run P11, slice sign-off |
+| Idle power over full load | <= 15% | 2.4% of standard-cell power (estimate) | `make idle-power` on R9 and T18 |
+| Static IR drop, slice | <= 1.0% | 0.36% VDD, 0.34% VSS (estimate) | slice sign-off, R9 |
+| Static IR drop, top, bumps at 40 um | <= 2.0% | 1.74% VDD, 1.89% VSS (estimate) | top sign-off, T18 |
+| SLVT share of instances | <= 32% | 0.27% slice, 13.55% top, 6.14% whole block | `make vt-mix` on R9 and T18 |
+| Partition utilization at start | 53% | 53.8% placed, 54.9% routed | runs P11 and R9 |
 | Channels between partitions | <= 12 um | 6.53 um | Top Floorplan document, section 4 |
-| Die | 2:1 | 523.26 x 261.63 um, 136,900 um2 | top placement |
-| Scan chains | <= 1,000 flops | slice 6 x 795, top 12 x 915 and 1 x 53 | `make scan-shift-slice`, `make scan-shift-top` |
+| Die, aspect | 2:1 | 523.26 x 261.63 um | top floorplan |
+| Die area, top | <= 136,901 um2 | 136,900.5 um2 | top sign-off goal, T18 |
+| Die area, slice | <= 15,948 um2 | 15,947.1 um2 | slice sign-off goal, R9 |
+| Scan chains | <= 1,000 flops | slice 6 x 795, top 11 x 915, 1 x 913 and 1 x 53 | `make scan-shift-slice`, `make scan-shift-top` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF | `make check-shape` |
 | Line and branch coverage | >= 90% | 100% and 100%, both levels | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 19, slice 30 and 16 | sign-off mutants check |
-| Cells, slice (planned 44,000 ceiling) | 1.5 x planned | 10,867 | slice sign-off, size check |
-| Cells, top's own (planned 28,000) | 1.5 x planned | about 31,000 | top sign-off, size check |
+| Mutants caught, draws 1 and 2 | 26 of 30, 14 of 20 control | top 27 and 30 of 30, 19 of 20; slice 30 of 30, 17 of 20 | Test Plan, section 9 |
+| Cells, slice, buffers and ties aside (planned 44,000) | 1.5 x planned | 10,860 | slice sign-off, size check |
+| Cells, top's own, buffers and ties aside (planned 28,000) | 1.5 x planned | 30,868 | top sign-off, size check |
+
+The requirements expect one meshlet per 240 cycles at a write queue depth
+of 2. The RTL gives 195 cycles and the reference model 193 at every depth
+from 2 to 6 (`runs/depth_rate.rst`, Design Specification, section 7), so
+the two disagree with the requirements there. The design is held to the
+limit of 210 cycles.
 
 ## Status
 
-Both levels are routed to GDS from committed scripts, and one command,
-`make signoff`, rebuilds them from a clean checkout and runs the sign-off
-command and the project's own checks.
+Both levels are routed to GDS from committed scripts. One command,
+`make signoff`, rebuilds them from a clean checkout, runs the sign-off
+command on each level, the project's own checks and the hand-off package,
+and compares the package with its committed manifest.
 
-The slice `msb_slice` is signed off: SIGNOFF PASS, 27 checks, on the
-tree of commit 048dbaa (`runs/msb_slice_signoff.txt`, figures in
-`runs/signoff.csv`).
+Closed, with the record of each:
 
-The top `tungsten_msb` is signed off: SIGNOFF PASS, 30 checks, on run
-T15 and the tree of commit 91d991d (`runs/tungsten_msb_signoff.txt`),
-with its figures within 2% of those recorded in `runs/signoff.csv` by
-the run before it. That earlier run on the same layout had passed every
-check but for four pending rows that nothing failed under any longer,
-which were then removed. The runs from the first route to run T15 are
-recorded in `runs/top_routed.rst`.
+- Sign-off at both levels on the locked limits, die-area goals judged:
+  slice run R9, SIGNOFF PASS with 29 checks (`runs/msb_slice_signoff.txt`);
+  top run T18, SIGNOFF PASS with 30 checks
+  (`runs/tungsten_msb_signoff.txt`). Both were whole runs with `--record`,
+  and their figures are in `runs/signoff.csv`.
+- `make signoff` in one call from a clean checkout, at commit 641b448:
+  both levels PASS and every own check passed, in 2 h 30 min
+  (`runs/clean_signoff.rst`).
+  Release 1.0 repeated it with `--release` on commit cf14afc
+  (`runs/release_1.0.rst`).
+- The mutant survivors of the earlier runs: each but one has a check in
+  the sign-off bench or the internal bench, or a proof (Test Plan,
+  sections 5.2, 5.3 and 9). The mutant bars pass on both draws at both
+  levels.
+- Worst paths of each level and mode (`runs/worst_paths.rst`,
+  `runs/worst_paths.txt`) and unique run names in `runs/runs.csv`.
+- Hold cells by endpoint group and cause (`runs/hold_cells.rst`): scan
+  chains ordered by clock net after the tree cut the top's hold cells from
+  3,916 to 2,900 and each slice's from 1,983 to 1,361.
+- Flat timing against the top's sign-off (`runs/flat_hold.rst`): flat
+  timing now counts the port budgets from the sign-off's reference
+  registers, and gives +8.6 ps of hold at FF and +53.8 ps of setup at SS
+  on R9 and T18.
+- Vt mix of the routed netlists (`runs/vt_mix.txt`).
+- Supply pitch (`runs/supply_pitch.rst`): the block needs bumps at 40 um
+  or finer. With M8 and M9 straps at 5.4 um, measured on a scratch build
+  only, 60 um would serve.
+- DRC draws and their union coverage, with no marker in any draw
+  (`runs/drc_coverage.rst`).
+- Depth against rate (`runs/depth_rate.rst`).
+- Hand-off package (`make handoff`) with its committed manifest
+  (`runs/handoff_manifest.txt`), pin-order scripts with pin tables and their
+  check, and the Hand-off Notes.
 
-The project's own checks pass on the routed netlists of run T15 and
-slice run R8: scan shift through all 37 top chains and 6 slice chains,
-the four-state reset simulation, flat timing across both levels (the
-worst hold, +0.3 ps at SS, lies inside the top), idle power at 2.3% of
-full load, the release latency of 5 cycles, and the withdrawn shape
-check. A clean checkout rebuilt both layouts identical to the ones
-signed off.
+Open:
 
-No item stands in a pending list. Open points are listed below.
-
-- `make signoff` has not been run end to end from a clean checkout in
-  one call. Its layout stage, and the project's own checks on that build,
-  were run from a clean clone, and the two sign-off runs were made in the
-  working tree on the same layouts.
-- The top's drop is 1.89% on VSS against a limit of 2.0% and rests on the
-  typical-only SRAM views and on the slices' own power.
-- The sign-off deck samples windows: 287 of the top's 1,431 and 36 of
-  the slice's 171. A second draw (`--seed 2`) at each level was clean as
-  well.
-- The surviving mutants are traced in the Test Plan, section 9.
+- Mutant 22 of the top's draw 1 is neither caught nor proved equivalent.
+  Its proof holds under a premise whose own proof has not finished (Test
+  Plan, section 5.3). The mutants that the internal bench or a proof
+  answers still count as survivors in the sign-off command's check (top
+  10, 19 and 102, slice 93, 94 and 102 in draw 1).
+- The SRAM macros have typical timing views only, so every slack on a
+  macro path, the slices' views, the power and the drop are estimates.
+- The top's drop needs supply bumps at 40 um or finer. The denser grid
+  that would carry 60 um has not been signed off.
+- The sign-off deck samples windows, and the draws together covered
+  94 of the slice's 171 windows (11 draws) and 575 of the top's 1,431
+  (4 draws), with no marker. The draws favour some windows, so further
+  seeds add few (`runs/drc_coverage.rst`).
+- The Models document's room rule R4 leaves out the pop of the same cycle,
+  which the RTL counts (`runs/depth_rate.rst`, section 4). The rate is
+  the same either way.
+- The hand-off package holds no Liberty view of the top, and its
+  stand-alone SDC names one reference register for each clock for all
+  corners, while sign-off chooses one at each corner (Hand-off Notes,
+  section 1.2).
+- No test patterns were generated and no fault coverage was measured.
 
 ## Use
 
@@ -97,12 +148,18 @@ checks of both levels. Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi ordering models (needs the `rumur` package) and the reference model's depth study |
+| `make depth-rate` | Meshlet rate of the RTL at write queue depths 2 to 6 |
 | `make latency` | Release latency test, which probes the issue register |
 | `make slice-gds`, `make slice-views`, `make top-gds` | Slice to GDS, its views for the top, top to GDS |
 | `make top-power-config` | Feed points of the supply bumps, written into the top's sign-off configuration |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make scan-shift-slice`, `make scan-shift-top`, `make reset-x`, `make idle-power`, `make flat-timing` | The project's own scan, reset, power and flat timing checks |
-| `make mutants` | Bench, coverage and mutant checks of both levels |
+| `make top-ir-pitch PITCHES="60 80"` | Static drop of the top with its bumps at other pitches |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the own checks, the hand-off package and its manifest |
+| `make handoff`, `make handoff-record` | Hand-off package of both levels, and its manifest written into `runs/` |
+| `make scan-shift-slice`, `make scan-shift-top`, `make reset-x`, `make idle-power`, `make flat-timing`, `make vt-mix`, `make check-shape` | The project's own scan, reset, power, flat timing, Vt mix and shape checks |
+| `make check-pins-slice`, `make check-pins-top` | Routed pins against the committed pin tables |
+| `make worst-paths`, `make hold-cells` | Worst paths and hold cells of the signed-off layouts |
+| `make drc-draws-slice`, `make drc-draws-top`, `make drc-coverage` | Further draws of the sign-off deck and the windows that all draws covered |
+| `make mutants`, `make internal-bench` | Bench, coverage and mutant checks of both levels, and the internal bench |
 
 A stage is redone only when the content of its inputs changes: every make
 call gives unchanged sources their recorded dates back
@@ -113,15 +170,16 @@ its date.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with Verilator, Yosys, OpenROAD and its static timer
-`sta`, KLayout and Python 3.11.
-The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and copied
-under `build/` without the withdrawn shape at every build.
+`tools/README.rst`, with Verilator, Yosys, SymbiYosys, OpenROAD and its
+static timer `sta`, KLayout and Python 3.11. The ASAP7 platform is read
+from `$FLOW_HOME/platforms/asap7` and copied under `build/` without the
+withdrawn shape at every build.
 
 ## Documents
 
 The specification is in `doc/`: the design specification, the interface
 specification, the floorplan and budget documents of both levels, the
-reference and ordering models, the test plan, the design review and the
-integration notes. Run records are in `runs/`, with one table of runs in
-`runs/runs.csv`.
+reference and ordering models, the test plan, the design review, the
+integration notes and the hand-off notes. Run records are in `runs/`, with
+one table of runs in `runs/runs.csv` and the sign-off figures in
+`runs/signoff.csv`.
