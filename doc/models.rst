@@ -131,8 +131,9 @@ R3   The slice sets its credit register at the grant edge. The top registers
      the pulse and adds it to the counter one edge later, and a word is sent
      only while the counter is not 0. A credit is used again 4 cycles after
      its send.
-R4   A bank queue has room when it holds fewer than WRITE_QUEUE_DEPTH words.
-     The pop of the same cycle is not counted.
+R4   A bank queue has room when it holds fewer than WRITE_QUEUE_DEPTH words
+     after the pop of the same cycle. A queue pops in every cycle in which
+     it holds a word and its bank is not read.
 R5   The slice acknowledge register is loaded at the SRAM write edge. The
      top registers the acknowledges, then the per-slot counts, and then
      loads the counter and the complete flag at one edge, the flag from the
@@ -253,8 +254,8 @@ cycles for seeds 1 to 3.
 =================  ==============  ======================  =======  ==========
 WRITE_QUEUE_DEPTH  meshlet_cycles  Spread, seeds 1 to 3    Latency  Port bound
 =================  ==============  ======================  =======  ==========
-1                  194.9           216.6, 213.0, 214.8     5        15
-2                  193.0           200.5, 197.8, 199.7     5        15
+1                  193.0           201.8, 198.1, 200.5     5        15
+2                  193.0           200.8, 197.1, 199.2     5        15
 3                  193.0           200.5, 197.2, 199.2     5        15
 4                  193.0           200.5, 197.2, 199.2     5        15
 5                  193.0           200.5, 197.2, 199.2     5        15
@@ -278,7 +279,7 @@ complete flag one cycle after the counter it is 16 as well.
 
 A credit that is usable in the cycle in which its pulse is registered
 (``--credit-lookahead``) gives the same figures on the reference workload
-and recovers 2 to 3 cycles on the spread workload.
+and recovers 2.7 to 3.4 cycles on the spread workload at depths 2 and 6.
 
 8 Address Hash
 ==============
@@ -290,11 +291,11 @@ below.
 =====================================  ===============================
 Slice key                              meshlet_cycles
 =====================================  ===============================
-A[4:3] (package)                       194.9, 193.0, 193.0, 193.0
-0, with bank = group[1:0]              201.0, 193.0, 193.0, 193.0
-XOR fold of group[9:2]                 261.0, 241.4, 241.7, 241.7
-group[3:2]                             209.8, 195.5, 195.0, 195.0
-group[2:1] XOR group[4:3]              207.9, 198.0, 198.0, 198.0
+A[4:3] (package)                       193.0, 193.0, 193.0, 193.0
+0, with bank = group[1:0]              195.8, 193.0, 193.0, 193.0
+XOR fold of group[9:2]                 241.2, 241.0, 241.7, 241.7
+group[3:2]                             197.8, 195.0, 195.0, 195.0
+group[2:1] XOR group[4:3]              198.6, 198.0, 198.0, 198.0
 =====================================  ===============================
 
 The slice key sets the rate. When the four ports write vertex attributes in
@@ -302,8 +303,9 @@ step, the key must send them to four different slices, or one port runs out
 of credits for one slice. The package key does this with one XOR level and
 reaches the floor at every depth. Its row is group[9:2] and its bank is
 group[1:0] XOR a function of group[9:2], so (bank, row) is a bijection of
-the group. Counting the same-cycle pop in the queue room (R4) was also
-tried and gains nothing.
+the group. With the same-cycle pop left out of the room
+(``--room-without-pop``), the package key gives 194.9 at depth 1 and the
+same figures from depth 2 upwards.
 
 9 Run Times
 ===========

@@ -186,7 +186,7 @@ class Slice:
 class Msb:
     def __init__(self, depth=WRITE_QUEUE_DEPTH, hash_name="package",
                  slot_units=SLOT_UNITS_RESET, bypass=True, skid=None,
-                 room_with_pop=False, credit_lookahead=False, early_complete=True,
+                 room_with_pop=True, credit_lookahead=False, early_complete=True,
                  faults=()):
         self.depth = depth
         self.faults = set(faults)
@@ -1015,7 +1015,7 @@ def main():
     parser.add_argument("--meshlets", type=int, default=40)
     parser.add_argument("--hash", default="package", choices=sorted(HASHES))
     parser.add_argument("--slot-units", type=int, default=SLOT_UNITS_RESET)
-    parser.add_argument("--room-with-pop", action="store_true")
+    parser.add_argument("--room-without-pop", action="store_true")
     parser.add_argument("--no-bypass", action="store_true")
     parser.add_argument("--credit-lookahead", action="store_true")
     parser.add_argument("--late-complete", action="store_true")
@@ -1043,7 +1043,7 @@ def main():
                      model.oversize_count, model.cycle))
             return 0
 
-        options = {"room_with_pop": args.room_with_pop, "bypass": not args.no_bypass,
+        options = {"room_with_pop": not args.room_without_pop, "bypass": not args.no_bypass,
                    "credit_lookahead": args.credit_lookahead,
                    "early_complete": not args.late_complete}
         mean, model, latencies = meshlet_cycles(args.depth, args.meshlets, args.hash,

@@ -149,3 +149,13 @@ target, and so does one killed by SIGSEGV (exit code 139).
 * The spread and random workloads of the model were not run on the RTL.
 * Depth 1 is outside what the package can take, and its hand-built figure
   is not a result.
+
+7 Later Model Change
+====================
+
+The reference model has since counted the pop of the same cycle in the
+queue room, as the RTL does (Models, rule R4). On the reference workload
+it gives 193.0 at depths 2 to 6 as before, and the fold key of section 5
+gives 241.0 at depth 2 and 241.7 at depths 4 and 6
+(``python3 model/msb_model.py --depth D --meshlets 40 --hash fold_key``).
+The RTL figures of section 2 are unchanged.
