@@ -39,7 +39,7 @@ File                                      Contents
 ``msb_slice_SS.lib``, ``_TT``, ``_FF``    Timing views of the slice only
 ``floorplan/``                            Floorplan scripts and pin table
 ``scan_chains.csv``, ``scan_flops.csv``   Scan chain map (section 4.1)
-``clocks.txt``                            Clock arrival, skew, slice balance
+``clocks.txt``                            Clocks of registers, slices, macros
 ``runs/``                                 Every committed run record
 ========================================  ===================================
 
@@ -162,9 +162,11 @@ FF      82 to 147           127.7               +19.0 to +24.1
 
 The slice mean is the mean arrival over the slice's own 4,770 registers in
 its sign-off on the layout of run R9. The two ``fakeram7_128x64`` macros
-join the tree above the clock gates. In run T15 they saw their edge 113 to
-121 ps before the top's registers at SS and 51 to 59 ps before them at FF.
-That figure was not measured again on run T18.
+join the tree above the clock gates. In run T18 they see their edge 107 to
+114 ps before the mean arrival of the top's registers at SS, 69 to 76 ps
+at TT and 48 to 54 ps at FF, midway between early and late, by the macro
+table of the clock summary. Sign-off times the macros' own paths with
+those arrivals.
 
 3 Supply Feed and Power
 =======================

@@ -4,12 +4,14 @@
 # -----------------------------------------------------------------------------
 # Usage: clock_summary.py --signoff RUN --out TEXT
 #            [--clock-pins TSV --views PATTERN --block-signoff RUN]
+#            [--macro-pins TSV]
 #
 # RUN is a sign-off output folder. Each register's clock latency is taken
 # from its timing facts, midway between early and late, as sign-off takes
 # it, and the mean and the worst skew must agree with the figures of its
 # report. Block clock pins come from a timing run of the routed level, and
 # PATTERN names the block's Liberty view with CORNER in place of the corner.
+# Macro clock pins come from the same timing run.
 import argparse
 import json
 import re
@@ -29,6 +31,7 @@ def parse_arguments():
     parser.add_argument("--clock-pins")
     parser.add_argument("--views")
     parser.add_argument("--block-signoff")
+    parser.add_argument("--macro-pins")
     return parser.parse_args()
 
 
@@ -53,6 +56,13 @@ def read_sinks(path):
     if not latencies:
         raise SystemExit(f"clock_summary: {path} holds no register latencies")
     return latencies
+
+
+def read_pins(path):
+    rows = [line.split("\t") for line in Path(path).read_text().splitlines()[1:] if line]
+    if not rows or any(len(row) != 7 for row in rows):
+        raise SystemExit(f"clock_summary: {path} is empty or unreadable")
+    return rows
 
 
 def tree_path_table(path):
@@ -126,9 +136,7 @@ def main():
         block_report, block_figures = read_report(arguments.block_signoff)
         if block_report.get("verdict") != "PASS":
             raise SystemExit(f"clock_summary: {arguments.block_signoff} says {block_report.get('verdict')}")
-        rows = [line.split("\t") for line in Path(arguments.clock_pins).read_text().splitlines()[1:] if line]
-        if not rows or any(len(row) != 7 for row in rows):
-            raise SystemExit(f"clock_summary: {arguments.clock_pins} is empty or unreadable")
+        rows = read_pins(arguments.clock_pins)
         lines += ["", "Blocks in functional mode. The pin arrival comes from a timing run of the",
                   f"routed {name} with the sign-off parasitics, midway between early and late.",
                   "The view latency is the clock tree path of the block's Liberty view of the",
@@ -153,6 +161,21 @@ def main():
             lines.append(f"{corner:<6} {pin.split('/')[0]:<10} {clock:<6} {arrival:>7.1f} {slew:>6.1f} "
                          f"{view_min:>9.1f} {view_max:>9.1f} {own * 1000:>9.1f} {top_mean:>9.1f} "
                          f"{arrival + view_max - top_mean:>+8.1f}")
+
+    # Macro clock pins
+    if arguments.macro_pins:
+        lines += ["", "Macros in functional mode, from the same timing run. Early and late are",
+                  "the clock arrival at the macro's pin, and the offset is the arrival midway",
+                  "between them less the mean of the top's registers.", "",
+                  f"{'corner':<6} {'macro':<32} {'clock':<6} {'early':>7} {'late':>7} {'top_mean':>9} "
+                  f"{'offset':>8}"]
+        for corner, pin, clock, early, late, _, _ in read_pins(arguments.macro_pins):
+            if ("func", corner, clock) not in means:
+                raise SystemExit(f"clock_summary: no top mean for {pin} at {corner} on {clock}")
+            top_mean = means[("func", corner, clock)]
+            offset = (float(early) + float(late)) / 2 - top_mean
+            lines.append(f"{corner:<6} {pin.rsplit('/', 1)[0]:<32} {clock:<6} {float(early):>7.1f} "
+                         f"{float(late):>7.1f} {top_mean:>9.1f} {offset:>+8.1f}")
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"clock_summary: {arguments.out}, worst skew {worst_skew:.1f} ps")

@@ -32,6 +32,7 @@ LEVELS = {
         "block_views": None,
         "block_netlists": [],
         "clock_pins": None,
+        "macro_pins": None,
         "floorplan": ["floorplan.tcl", "pins.tcl", "pins.csv", "load.tcl", "settings.tcl"],
     },
     "tungsten_msb": {
@@ -42,6 +43,7 @@ LEVELS = {
         "block_views": "flow/msb_slice_views/msb_slice_CORNER.lib",
         "block_netlists": ["flow/msb_slice/final.v"],
         "clock_pins": "u_slice*/clk",
+        "macro_pins": "*u_macro/clk",
         "floorplan": ["floorplan.tcl", "pins.tcl", "pins.csv", "load.tcl", "settings.tcl", "report.tcl"],
     },
 }
@@ -189,6 +191,9 @@ def constraints(level, arguments, build, signoff, out, work):
         if setting["clock_pins"] and mode == "func":
             environment["HANDOFF_CLOCK_PINS"] = setting["clock_pins"]
             environment["HANDOFF_CLOCK_PINS_OUT"] = str(work / "clock_pins.tsv")
+        if setting["macro_pins"] and mode == "func":
+            environment["HANDOFF_MACRO_PINS"] = setting["macro_pins"]
+            environment["HANDOFF_MACRO_PINS_OUT"] = str(work / "macro_pins.tsv")
         run(timer + [str(SCRIPTS / "timing.tcl")], work / f"{mode}.resolved.log", environment)
 
         # The copy, read again without the helper, must give the same constraints.
@@ -237,6 +242,8 @@ def package(level, arguments, build, signoff, root, runs):
     if setting["clock_pins"]:
         summary += ["--clock-pins", str(work / "clock_pins.tsv"), "--views", str(build / setting["block_views"]),
                     "--block-signoff", str(signoff / "msb_slice")]
+    if setting["macro_pins"]:
+        summary += ["--macro-pins", str(work / "macro_pins.tsv")]
     run(summary, work / "clock_summary.log")
 
     # Run records, less the manifest, which lists this package

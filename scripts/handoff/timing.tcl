@@ -62,15 +62,15 @@ write_sdc -no_timestamp -digits 3 $::env(HANDOFF_SDC_OUT)
 puts "timing: $::env(HANDOFF_SDC) written as $::env(HANDOFF_SDC_OUT)"
 
 # =============================================================================
-# Block clock pins
+# Block and macro clock pins
 # =============================================================================
 # Rising arrival, early and late, and rising slew, slowest and fastest, of
 # each pin at each corner, in ps
-if {[info exists ::env(HANDOFF_CLOCK_PINS)]} {
-  set file [open $::env(HANDOFF_CLOCK_PINS_OUT) w]
+proc write_clock_pins {pattern out corners} {
+  set file [open $out w]
   puts $file "corner\tpin\tclock\tearly_ps\tlate_ps\tslew_min_ps\tslew_max_ps"
   foreach corner $corners {
-    foreach pin [lsort [lmap pin [get_pins $::env(HANDOFF_CLOCK_PINS)] { get_full_name $pin }]] {
+    foreach pin [lsort [lmap pin [get_pins $pattern] { get_full_name $pin }]] {
       set clock [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
       with_output_to_variable arrival [list report_arrival -scene $corner -digits 3 $pin]
       with_output_to_variable slews [list report_slews -scenes $corner -digits 3 $pin]
@@ -82,5 +82,12 @@ if {[info exists ::env(HANDOFF_CLOCK_PINS)]} {
     }
   }
   close $file
-  puts "timing: clock pins written to $::env(HANDOFF_CLOCK_PINS_OUT)"
+  puts "timing: clock pins written to $out"
+}
+
+if {[info exists ::env(HANDOFF_CLOCK_PINS)]} {
+  write_clock_pins $::env(HANDOFF_CLOCK_PINS) $::env(HANDOFF_CLOCK_PINS_OUT) $corners
+}
+if {[info exists ::env(HANDOFF_MACRO_PINS)]} {
+  write_clock_pins $::env(HANDOFF_MACRO_PINS) $::env(HANDOFF_MACRO_PINS_OUT) $corners
 }
