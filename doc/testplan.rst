@@ -492,16 +492,16 @@ sign-off bench                                                       cycles
 
 Three mutants were claimed to change no output. Each claim is checked
 with SymbiYosys by assertions over every state that the units concerned
-can reach after a power-on reset, with the ABC PDR engine. Two of the
-claims are proved. The third is proved only under a premise whose own
-proof has not finished, so its mutant stays a survivor. The harnesses in
+can reach after a power-on reset, and all three are proved. Four of the
+proofs use the ABC PDR engine, and ``slot_owner`` is closed by k-induction
+with the Yices solver. The harnesses in
 ``tests/formal/`` instantiate the units' RTL with the project's model of
 the clock gate cell, so the gated clocks and their latches are modelled.
 Every clock and every other input is free, and each unit left out is
 replaced by free inputs, which allows more behaviour than the design has.
-``make proofs`` runs the finished proofs and ``make proofs-open`` the
-unfinished one, and only a PASS counts. A time-out, an error or an
-undecided engine fails the target. The proofs are listed below.
+``make proofs`` runs the five proofs, and only a PASS counts. A time-out,
+an error or an undecided engine fails the target. The proofs are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -528,14 +528,14 @@ undecided engine fails the target. The proofs are listed below.
      - Supports ``slot_owner``
    * - ``slot_owner``
      - Slot allocator, release engine, empty flag
-     - Every allocated slot has an owner, so no slot is allocated while
-       the block's empty flag is set. Not finished.
+     - While the block's empty flag is set, no slot is allocated and no
+       descriptor is in the allocator's capture or commit stage.
      - Premise of ``slot_base``
    * - ``slot_base``
      - Reset synchronizers, APB block, slot allocator, empty flag
      - Bit 2 of slot 13's base is 1 whenever a valid tag maps to slot 13,
        given the premise.
-     - Top, draw 1, mutant 22, not answered
+     - Top, draw 1, mutant 22
 
 Each assertion closes its claim as follows. Mutant 19 feeds
 ``issue_last`` alone to the allocator's retire input, so the assertion is
@@ -552,25 +552,68 @@ empty. ``slot_base`` takes as its premise that no slot is allocated then,
 with the release engine left out, and is proved. Without the premise it
 fails: with the engine's inputs free, a counterexample retires every tag
 without returning its slot, changes the size to 32 units while 12 slots
-stay allocated, and takes slot 13 with a base of 32 units. ``slot_owner`` states the premise with the invariants
-that carry it and takes from ``release_table`` that a read of a valid tag
-returns the tag map's slot. The engine ran for an hour and a half on each
-of two earlier forms of that harness without an answer. Induction over 12
-steps then showed which invariants were missing. With those added, the
-induction solver gave no answer in 25 minutes, and the engine none in the
-hour of ``make proofs-open``. Mutant 22 therefore stays a survivor.
+stay allocated, and takes slot 13 with a base of 32 units.
+
+``slot_owner`` proves the premise for every slot at once. Its harness
+chooses the slot under proof from a free input during the reset and holds
+it, and a register of the harness keeps the tag last committed into that
+slot. The release-order table is replaced by a register that returns the
+map's slot for a granted read of a valid tag, as ``release_table`` proves,
+and every other field of the table is free. The assertions below hold for
+any choice of slot and are inductive together, so k-induction over 10 steps
+(five clock cycles) proves them. ``make proofs`` closed the proof in 30 s on
+one CPU. Every invariant is asserted, and the harness assumes nothing but
+the reset and a low ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Holds in every state after the reset
+   * - ``proof_owner``
+     - While the empty flag is set, the slot is free and neither the
+       capture nor the commit stage holds a descriptor.
+   * - ``proof_held``
+     - An allocated slot is in the capture or commit stage, is the map's
+       slot of the tag last committed into it while that tag is valid, or
+       is in one of the three stages of its return.
+   * - ``proof_capture``, ``proof_commit``, ``proof_stages``
+     - The tags in the capture and commit stages are not valid in the map
+       and differ from each other.
+   * - ``proof_current``, ``proof_next``, ``proof_read``, ``proof_issue``
+     - The engine's current and next meshlet, its table read in flight and
+       its issue register hold valid tags, each with the slot that the map
+       gives it.
+   * - ``proof_tag_next``, ``proof_loaded``, ``proof_issue_tag``,
+       ``proof_read_tag``
+     - The following tag is the release tag plus one, a next meshlet is
+       loaded only beside a current one, an issued beat carries the release
+       tag (the one before it on a last beat), and a read in flight is for
+       the tag that is due.
+
+The last earlier form of the harness stated that every allocated slot had
+an owner among all 128 tags. The PDR engine gave no answer on it in 1 h,
+nor on two forms before it in 1.5 h each, and induction gave none in 25
+minutes. Stating the invariants for one slot and one recorded tag removes
+that search over the tags.
 
 A proof's power-on reset holds each reset pin low until its clock has
-risen twice (three times for both clocks in ``slot_base``). The table's
-proof holds ``scan_en`` low, because the macro is disabled in scan. The
-``slot_owner`` harness keeps the address generators' one-line lookup of a
-head's tag in the map. Both slot harnesses leave the busy flags of the
-other units free.
+risen twice (three times for both clocks in ``slot_base``). The proofs of
+the table and of ``slot_owner`` hold ``scan_en`` low, because the macro is
+disabled in scan and ``slot_owner`` takes its table read from the table's
+proof. The premise, and with it the answer to mutant 22, is therefore
+proved in function mode only, which is the mode of every bench run.
+``slot_base`` leaves ``scan_en`` free. The ``slot_owner`` harness keeps the address generators'
+one-line lookup of a head's tag in the map. Both slot harnesses leave the
+busy flags of the other units free.
 
-Each harness was shown to fail on a wrong property, the unfinished one
-included. ``make proof-cases`` patches one harness at a time with a patch
-from ``tests/cases/formal/`` and requires a counterexample to the assertion
-named.
+Each harness was shown to fail on a wrong property. ``make proof-cases``
+patches one harness at a time with a patch from ``tests/cases/formal/`` and
+requires a counterexample to the assertion named. The case of
+``slot_owner`` replaces the empty flag by ``~any_tag_valid`` and fails on
+the first edge after the reset, where a descriptor has taken a slot before
+its tag is valid.
 
 6 Readings of the Specification
 ===============================
@@ -649,18 +692,18 @@ both before a change lands.
 
 The internal bench, its bad-input cases and the proofs of section 5 have
 make targets of their own, which ``make ci`` does not run. The times are
-those of one run on two CPUs of the project's machine while a sign-off run
-shared it.
+those of runs on two or three CPUs of the project's machine while other
+runs shared it. The proofs took 5.5 min and all four targets 18 min in
+the last ``make survivors``.
 
 ========================  ===================================================  ==========
 Target                    What it does                                         Time
 ========================  ===================================================  ==========
 ``make internal-bench``   Builds the internal bench and makes the twelve runs  1.5 min
 ``make internal-cases``   Builds and runs the bench on each case of 5.2        15 min
-``make proofs``           Runs the four finished proofs of section 5.3         5 min
-``make proofs-open``      Runs the unfinished proof, which fails at its limit  60 min
+``make proofs``           Runs the five proofs of section 5.3                  5.5 min
 ``make proof-cases``      Runs each harness on its wrong property              2 min
-``make survivors``        All but the unfinished proof                         24 min
+``make survivors``        The four targets above                               18 min
 ========================  ===================================================  ==========
 
 8 Results
@@ -794,10 +837,9 @@ The top level, draw 1, is listed below.
    * - 22
      - Bit 2 of slot 13's base stuck at 1
      - survives
-     - Not answered. Proof ``slot_base`` holds under the premise that no
-       slot is allocated while the block is empty, whose proof
-       ``slot_owner`` has not finished (section 5.3). No test at the ports
-       can reach the difference if the claim holds.
+     - Proof ``slot_base``, under the premise that no slot is allocated
+       while the block is empty, which proof ``slot_owner`` gives in
+       function mode (section 5.3).
    * - 102
      - Return header loaded on every beat
      - survives
@@ -947,8 +989,9 @@ cover them.
   may no longer fill a queue or saturate a bank. The internal bench then
   fails its saturation count, and its queue figures show whether a queue
   still fills.
-* Mutant 22 of the top's draw 1 is neither caught nor proved equivalent.
-  Its claim rests on a premise whose proof has not finished (section 5.3).
+* Mutant 22 of the top's draw 1 is proved equivalent in function mode
+  only, with ``scan_en`` low (section 5.3). The sign-off command's own
+  analysis does not decide it and still counts it as a survivor.
 * The proofs hold for the units in their harnesses, with every input that
   they leave out free, after a power-on reset in which each reset pin is
   low for two or three edges of its clock. They model the clock gate cell

@@ -9,7 +9,7 @@ MUTANT_CASES   := tests/cases/mutants
 FORMAL_CASES   := tests/cases/formal
 MUTANT_CPUS    ?= 0-3
 
-.PHONY: internal-bench internal-cases proofs proofs-open proof-cases survivors
+.PHONY: internal-bench internal-cases proofs proof-cases survivors
 
 survivors: internal-bench internal-cases proofs proof-cases
 
@@ -70,9 +70,12 @@ internal-cases:
 # =============================================================================
 # Each harness asserts, over every state reachable after a power-on reset,
 # the property that makes one mutant change no output. Only PASS is a proof.
-# A time-out, an error or an undecided engine fails the target.
+# A time-out, an error or an undecided engine fails the target. Two proofs
+# assume what others prove: slot_owner takes the table read from
+# release_table, and slot_base takes its premise from slot_owner, so a
+# proof is only as good as the ones it rests on.
 FORMAL_DIR    := $(MUTANT_DIR)/formal
-FORMAL_PROOFS := release_retire release_busy release_table slot_base
+FORMAL_PROOFS := release_retire release_busy release_table slot_owner slot_base
 FORMAL_RUN     = taskset -c $(MUTANT_CPUS) timeout 3600 sby -f
 
 # $(call run_proofs,PROOFS)
@@ -88,13 +91,6 @@ done; exit $$status
 proofs:
 	@mkdir -p $(FORMAL_DIR)
 	@$(call run_proofs,$(FORMAL_PROOFS))
-
-# slot_base takes as its premise that no slot is allocated while the block
-# is empty. The proof of that premise has not finished in an hour, so it is
-# run apart, and the target fails while the engine gives no answer.
-proofs-open:
-	@mkdir -p $(FORMAL_DIR)
-	@$(call run_proofs,slot_owner)
 
 # Each case patches one harness with a wrong property, which must fail with
 # a counterexample to the assertion named.

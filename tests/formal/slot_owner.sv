@@ -22,6 +22,7 @@ module slot_owner_proof
   input logic [TAG_BITS-1:0]                  header_read_tag,
   input logic [MAX_SLOTS-1:0]                 complete,
   input logic                                 room_available,
+  input logic [SLOT_BITS-1:0]                 slot_choice,
 
   // Busy flags of the units left out, which may be anything
   input logic                                 other_busy
@@ -83,8 +84,12 @@ module slot_owner_proof
   logic [SLOT_BITS-1:0]                       free_slot;
   logic                                       engine_busy;
 
-  logic [MAX_SLOTS-1:0]                       owned;
-  logic                                       held;
+  logic [SLOT_BITS-1:0]                       slot;
+  logic [TAG_BITS-1:0]                        slot_tag;
+  logic                                       capture_owner;
+  logic                                       commit_owner;
+  logic                                       tag_owner;
+  logic                                       return_owner;
   logic [1:0]                                 clk_edges = '0;
 
   // Empty flag, as the top level builds it
@@ -125,75 +130,88 @@ module slot_owner_proof
 
   assign table_read_data = {table_other_data[63:SLOT_BITS], table_read_slot};
 
-  // Power-on reset of two edges, then every input free
+  // Power-on reset of two edges, then every input free but scan
   always_ff @(posedge clk) begin
     if (clk_edges != 2'd3) begin
       clk_edges <= clk_edges + 2'd1;
     end
   end
 
-  // Owners of slots: a descriptor in the capture or commit stage, a valid
-  // tag through the map, or a slot return under way
-  always_comb begin
-    owned = '0;
-    if (u_slot_allocator.capture_valid) begin
-      owned[u_slot_allocator.capture_slot] = 1'b1;
-    end
-    if (u_slot_allocator.commit_valid) begin
-      owned[u_slot_allocator.commit_slot] = 1'b1;
-    end
-    for (int tag = 0; tag < TAGS; tag++) begin
-      if (tag_valid[tag]) begin
-        owned[tag_slot[tag]] = 1'b1;
-      end
-    end
-    for (int stage = 0; stage < 3; stage++) begin
-      if (u_release_engine.free_delay[stage]) begin
-        owned[u_release_engine.free_delay_slot[stage]] = 1'b1;
-      end
+  // Slot under proof. The reader takes no anyconst attribute, so the slot
+  // is loaded from a free input in the reset and then held. The assertions
+  // hold for every choice, and therefore for every slot.
+  always_ff @(posedge clk) begin
+    if (clk_edges < 2'd2) begin
+      slot <= slot_choice;
     end
   end
 
-  // Invariants that carry the claim: every allocated slot has an owner, a
-  // descriptor in flight has a tag that is not yet valid, the engine's tags
-  // follow the release tag, and its meshlets, reads and issued beats hold
-  // valid tags with the slots of the map
-  assign held = (u_slot_allocator.slot_allocated & ~owned) == '0
-              && (!u_slot_allocator.capture_valid || !tag_valid[u_slot_allocator.capture_tag])
-              && (!u_slot_allocator.commit_valid || !tag_valid[u_slot_allocator.commit_tag])
-              && (!(u_slot_allocator.capture_valid && u_slot_allocator.commit_valid)
-                  || u_slot_allocator.capture_tag != u_slot_allocator.commit_tag)
-              && (!u_release_engine.current_loaded
-                  || (tag_valid[release_tag] && u_release_engine.current_slot == tag_slot[release_tag]))
-              && (!u_release_engine.next_loaded
-                  || (tag_valid[u_release_engine.release_tag_next]
-                      && u_release_engine.next_slot == tag_slot[u_release_engine.release_tag_next]))
-              && (!issue_valid
-                  || (tag_valid[issue_tag] && u_release_engine.issue_slot == tag_slot[issue_tag]))
-              && (!u_release_engine.read_pending
-                  || (tag_valid[u_release_engine.read_tag]
-                      && table_read_slot == tag_slot[u_release_engine.read_tag]))
-              && (!empty || (owned == '0 && !u_slot_allocator.capture_valid
-                             && !u_slot_allocator.commit_valid))
-              && u_release_engine.release_tag_next == release_tag + 7'd1
-              && (!u_release_engine.next_loaded || u_release_engine.current_loaded)
-              && (!(issue_valid && issue_last) || issue_tag == release_tag - 7'd1)
-              && (!(issue_valid && !issue_last) || issue_tag == release_tag)
-              && (!u_release_engine.read_pending || u_release_engine.read_tag == release_tag
-                  || u_release_engine.read_tag == u_release_engine.release_tag_next)
-              && (!(u_release_engine.read_pending && u_release_engine.read_tag == release_tag)
-                  || !u_release_engine.current_loaded)
-              && (!(u_release_engine.read_pending
-                    && u_release_engine.read_tag == u_release_engine.release_tag_next)
-                  || (u_release_engine.current_loaded && !u_release_engine.next_loaded));
+  // Tag last committed into the slot
+  always_ff @(posedge clk) begin
+    if (u_slot_allocator.commit && u_slot_allocator.commit_slot == slot) begin
+      slot_tag <= u_slot_allocator.commit_tag;
+    end
+  end
+
+  // Owners of the slot
+  assign capture_owner = u_slot_allocator.capture_valid && u_slot_allocator.capture_slot == slot;
+  assign commit_owner  = u_slot_allocator.commit_valid && u_slot_allocator.commit_slot == slot;
+  assign tag_owner     = tag_valid[slot_tag] && tag_slot[slot_tag] == slot;
 
   always_comb begin
+    return_owner = 1'b0;
+    for (int stage = 0; stage < 3; stage++) begin
+      return_owner = return_owner
+                   | (u_release_engine.free_delay[stage] & (u_release_engine.free_delay_slot[stage] == slot));
+    end
+  end
+
+  always_comb begin
+    // The table's slot is proved only in function mode, where the macro
+    // is enabled, so scan is held low as in release_table
+    proof_function: assume (!scan_en);
     if (clk_edges < 2'd2) begin
       proof_reset: assume (!rst_n);
     end
 
     if (clk_edges >= 2'd2) begin
-      proof_owner: assert (held && (!empty || u_slot_allocator.slot_allocated == '0));
+      proof_owner: assert (!empty || (!u_slot_allocator.slot_allocated[slot]
+                                      && !u_slot_allocator.capture_valid
+                                      && !u_slot_allocator.commit_valid));
+
+      // Invariants that carry it
+      proof_held: assert (!u_slot_allocator.slot_allocated[slot]
+                          || capture_owner || commit_owner || tag_owner || return_owner);
+
+      // Tags in flight are not yet valid
+      proof_capture: assert (!u_slot_allocator.capture_valid
+                             || !tag_valid[u_slot_allocator.capture_tag]);
+      proof_commit: assert (!u_slot_allocator.commit_valid
+                            || !tag_valid[u_slot_allocator.commit_tag]);
+      proof_stages: assert (!(u_slot_allocator.capture_valid && u_slot_allocator.commit_valid)
+                            || u_slot_allocator.capture_tag != u_slot_allocator.commit_tag);
+
+      // Engine meshlets, reads and beats hold valid tags with the map's slots
+      proof_current: assert (!u_release_engine.current_loaded
+                             || (tag_valid[release_tag]
+                                 && u_release_engine.current_slot == tag_slot[release_tag]));
+      proof_next: assert (!u_release_engine.next_loaded
+                          || (tag_valid[u_release_engine.release_tag_next]
+                              && u_release_engine.next_slot == tag_slot[u_release_engine.release_tag_next]));
+      proof_issue: assert (!issue_valid
+                           || (tag_valid[issue_tag] && u_release_engine.issue_slot == tag_slot[issue_tag]));
+      proof_read: assert (!u_release_engine.read_pending
+                          || (tag_valid[u_release_engine.read_tag]
+                              && table_read_slot == tag_slot[u_release_engine.read_tag]));
+
+      // Engine tag order
+      proof_tag_next: assert (u_release_engine.release_tag_next == release_tag + 7'd1);
+      proof_loaded: assert (!u_release_engine.next_loaded || u_release_engine.current_loaded);
+      proof_issue_tag: assert (!issue_valid || issue_tag == (issue_last ? release_tag - 7'd1 : release_tag));
+      proof_read_tag: assert (!u_release_engine.read_pending
+                              || (u_release_engine.read_tag == release_tag && !u_release_engine.current_loaded)
+                              || (u_release_engine.read_tag == u_release_engine.release_tag_next
+                                  && u_release_engine.current_loaded && !u_release_engine.next_loaded));
     end
   end
 
