@@ -61,31 +61,35 @@ hold-cells:
 # =============================================================================
 # Each draw of the sign-off deck checks a fifth of the die's windows. More
 # draws, each in a folder of its own, and the windows that all of them
-# checked together with the whole run's.
-DRC_SEEDS      ?= 2 3 4 5
+# checked together with the whole run's. The whole run is seed 1.
+DRC_SEEDS_SLICE ?= $(shell seq 2 21)
+DRC_SEEDS_TOP   ?= $(shell seq 2 13)
 DRC_JOBS       ?= 4
 PYTHON_EXE     ?= python3
 
 .PHONY: drc-draws-slice drc-draws-top drc-coverage
 
+# $(call seed_order,LEVEL): draw folders of a level in seed order
+seed_order = $(shell ls -d $(SIGNOFF_OUT)/$(1)_drc_seed* 2>/dev/null | sort -V)
+
 drc-draws-slice:
-	for seed in $(DRC_SEEDS); do \
+	for seed in $(DRC_SEEDS_SLICE); do \
 	  $(SIGNOFF) run signoff/msb_slice.toml -j $(DRC_JOBS) --only drc --seed $$seed \
 	    --out $(SIGNOFF_OUT)/slice_drc_seed$$seed > $(ANALYSIS_DIR)/slice_drc_seed$$seed.log 2>&1; \
 	  grep -q "SIGNOFF PARTIAL" $(ANALYSIS_DIR)/slice_drc_seed$$seed.log || exit 1; \
 	done
 
 drc-draws-top:
-	for seed in $(DRC_SEEDS); do \
+	for seed in $(DRC_SEEDS_TOP); do \
 	  $(SIGNOFF) run signoff/tungsten_msb.toml -j $(DRC_JOBS) --only drc --seed $$seed \
 	    --out $(SIGNOFF_OUT)/top_drc_seed$$seed > $(ANALYSIS_DIR)/top_drc_seed$$seed.log 2>&1; \
 	  grep -q "SIGNOFF PARTIAL" $(ANALYSIS_DIR)/top_drc_seed$$seed.log || exit 1; \
 	done
 
 drc-coverage:
-	$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/msb_slice $(wildcard $(SIGNOFF_OUT)/slice_drc_seed*) \
+	$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/msb_slice $(call seed_order,slice) \
 	  --report $(ANALYSIS_DIR)/drc_coverage_slice.txt
-	$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/tungsten_msb $(wildcard $(SIGNOFF_OUT)/top_drc_seed*) \
+	$(PYTHON_EXE) scripts/analysis/drc_coverage.py $(SIGNOFF_OUT)/tungsten_msb $(call seed_order,top) \
 	  --report $(ANALYSIS_DIR)/drc_coverage_top.txt
 
 # =============================================================================
