@@ -20,8 +20,11 @@ with nothing open (slice 30 checks, top 31), passed every own check and
 the pin checks, built the hand-off package with `make handoff` and found
 its manifest equal to the committed one, in 2 h 33 min
 (`runs/release_1.0.rst`).
-The figures below are those of the release layouts. Later commits add
-run records and documents only.
+The figures below are those of the release layouts. Later commits leave
+the RTL, the constraints and the layouts unchanged. They add run records,
+documents, the proof that closes mutant 22, a macro table in the hand-off
+clock summary, and the same-cycle pop in the reference model's queue
+room.
 
 ## Targets and results
 
@@ -85,10 +88,12 @@ Closed, with the record of each:
   (`runs/clean_signoff.rst`).
   Release 1.0 repeated it with `--release` on commit cf14afc
   (`runs/release_1.0.rst`).
-- The mutant survivors of the earlier runs: each but one has a check in
-  the sign-off bench or the internal bench, or a proof (Test Plan,
-  sections 5.2, 5.3 and 9). The mutant bars pass on both draws at both
-  levels.
+- The mutant survivors of the earlier runs: each has a check in the
+  sign-off bench or the internal bench, or a proof (Test Plan, sections
+  5.2, 5.3 and 9). Mutant 22 of the top's draw 1 is proved equivalent in
+  function mode by two proofs, one of them its premise, which now closes
+  by k-induction in 30 s (`make survivors`, 18 min, all passed). The
+  mutant bars pass on both draws at both levels.
 - Worst paths of each level and mode (`runs/worst_paths.rst`,
   `runs/worst_paths.txt`) and unique run names in `runs/runs.csv`.
 - Hold cells by endpoint group and cause (`runs/hold_cells.rst`): scan
@@ -104,29 +109,29 @@ Closed, with the record of each:
   only, 60 um would serve.
 - DRC draws and their union coverage, with no marker in any draw
   (`runs/drc_coverage.rst`).
-- Depth against rate (`runs/depth_rate.rst`).
+- Depth against rate (`runs/depth_rate.rst`). The reference model now
+  counts the pop of the same cycle in the bank queue room, as the RTL
+  does (Models document, rule R4), with the same rate at depths 2 to 6.
 - Hand-off package (`make handoff`) with its committed manifest
   (`runs/handoff_manifest.txt`), pin-order scripts with pin tables and their
   check, and the Hand-off Notes.
 
 Open:
 
-- Mutant 22 of the top's draw 1 is neither caught nor proved equivalent.
-  Its proof holds under a premise whose own proof has not finished (Test
-  Plan, section 5.3). The mutants that the internal bench or a proof
-  answers still count as survivors in the sign-off command's check (top
-  10, 19 and 102, slice 93, 94 and 102 in draw 1).
+- The mutants that the internal bench or a proof answers still count as
+  survivors in the sign-off command's check (top 10, 19, 22 and 102,
+  slice 93, 94 and 102 in draw 1), since the sign-off bench sees only the
+  ports and the command's own proof gives up after about a minute. The
+  proof of mutant 22 holds with `scan_en` low only.
 - The SRAM macros have typical timing views only, so every slack on a
   macro path, the slices' views, the power and the drop are estimates.
 - The top's drop needs supply bumps at 40 um or finer. The denser grid
   that would carry 60 um has not been signed off.
 - The sign-off deck samples windows, and the draws together covered
-  94 of the slice's 171 windows (11 draws) and 575 of the top's 1,431
-  (4 draws), with no marker. The draws favour some windows, so further
-  seeds add few (`runs/drc_coverage.rst`).
-- The Models document's room rule R4 leaves out the pop of the same cycle,
-  which the RTL counts (`runs/depth_rate.rst`, section 4). The rate is
-  the same either way.
+  116 of the slice's 171 windows (21 draws) and 975 of the top's 1,431
+  (13 draws), with no marker. The draws favour some windows, so further
+  seeds add few in the slice and about 3% of the die a draw at the top
+  (`runs/drc_coverage.rst`).
 - The hand-off package holds no Liberty view of the top, and its
   stand-alone SDC names one reference register for each clock for all
   corners, while sign-off chooses one at each corner (Hand-off Notes,
@@ -160,6 +165,7 @@ checks of both levels. Other targets:
 | `make worst-paths`, `make hold-cells` | Worst paths and hold cells of the signed-off layouts |
 | `make drc-draws-slice`, `make drc-draws-top`, `make drc-coverage` | Further draws of the sign-off deck and the windows that all draws covered |
 | `make mutants`, `make internal-bench` | Bench, coverage and mutant checks of both levels, and the internal bench |
+| `make survivors` | Internal bench and its cases, the proofs of the claimed-equivalent mutants and their wrong-property cases |
 
 A stage is redone only when the content of its inputs changes: every make
 call gives unchanged sources their recorded dates back
