@@ -176,8 +176,8 @@ its date.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with Verilator, Yosys, SymbiYosys, OpenROAD and its
-static timer `sta`, KLayout and Python 3.11. The ASAP7 platform is read
+`tools/README.rst`, with Verilator, Yosys, SymbiYosys and the Yices
+solver, OpenROAD and its static timer `sta`, KLayout and Python 3.11. The ASAP7 platform is read
 from `$FLOW_HOME/platforms/asap7` and copied under `build/` without the
 withdrawn shape at every build.
 
