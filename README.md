@@ -128,9 +128,9 @@ Open:
 - The top's drop needs supply bumps at 40 um or finer. The denser grid
   that would carry 60 um has not been signed off.
 - The sign-off deck samples windows, and the draws together covered
-  116 of the slice's 171 windows (21 draws) and 975 of the top's 1,431
-  (13 draws), with no marker. The draws favour some windows, so further
-  seeds add few in the slice and about 3% of the die a draw at the top
+  116 of the slice's 171 windows (21 draws) and 1,032 of the top's 1,431
+  (15 draws), with no marker. The draws favour some windows, so further
+  seeds add few in the slice and about 2% of the die a draw at the top
   (`runs/drc_coverage.rst`).
 - The hand-off package holds no Liberty view of the top, and its
   stand-alone SDC names one reference register for each clock for all
