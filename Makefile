@@ -99,11 +99,40 @@ HANDOFF_CPUS   ?= 0-3
 
 .PHONY: handoff
 handoff:
+	$(MAKE) --no-print-directory top-views
 	python3 scripts/handoff/package.py --build $(BUILD) --signoff $(SIGNOFF_OUT) \
-	  --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) --sta "taskset -c $(HANDOFF_CPUS) $(STA)" \
 	  --timer "taskset -c $(HANDOFF_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads 4" \
 	  --layout "taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_init -no_splash -threads 4"
 	python3 scripts/handoff/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/manifest.txt
+
+# Each level's views against its routed layout, both timed with the
+# sign-off's parasitics, and the reference registers of the package's
+# stand-alone SDC against the sign-off's. The package runs the top's
+# check itself. The fast view read at the slow corner must fail.
+VIEW_CHECK_DIR := $(BUILD)/view_check
+view_check = python3 scripts/handoff/view_check.py --top $(1) --macros $(2) --netlist $(FLOW_DIR)/$(1)/final.v \
+  --spef $(SIGNOFF_OUT)/$(1)/parasitics/CORNER.spef --sdc constraints/$(1).func.sdc $(3) \
+  --platform $(PLATFORM_DIR) --sta "taskset -c $(HANDOFF_CPUS) $(STA)" --work $(VIEW_CHECK_DIR)/$(4) \
+  --report $(VIEW_CHECK_DIR)/$(4)/report.tsv
+
+.PHONY: view-check-slice view-check-top view-check-case
+view-check-slice:
+	$(call view_check,msb_slice,fakeram_256x64,--views $(SLICE_VIEWS)/msb_slice_CORNER.lib \
+	  --standalone $(HANDOFF_DIR)/msb_slice/msb_slice.func.sdc,msb_slice)
+
+view-check-top: top-views
+	$(call view_check,tungsten_msb,fakeram7_128x64,--views $(TOP_DIR)/views/tungsten_msb_CORNER.lib \
+	  --block-view $(SLICE_VIEWS)/msb_slice_CORNER.lib --standalone $(HANDOFF_DIR)/tungsten_msb/tungsten_msb.func.sdc,tungsten_msb)
+
+view-check-case: top-views
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@if $(call view_check,tungsten_msb,fakeram7_128x64,--views $(TOP_DIR)/views/tungsten_msb_FF.lib \
+	  --block-view $(SLICE_VIEWS)/msb_slice_CORNER.lib --corners SS,fast_as_slow) > $(VIEW_CHECK_DIR)/fast_as_slow.out 2>&1; then \
+	  echo "case fast_as_slow: the view check passed the fast view at the slow corner"; exit 1; \
+	elif ! grep -q "ps optimistic" $(VIEW_CHECK_DIR)/fast_as_slow.out; then \
+	  echo "case fast_as_slow: the view check failed, but not on a slack"; tail -5 $(VIEW_CHECK_DIR)/fast_as_slow.out; exit 1; \
+	else echo "case fast_as_slow: failed as it must"; fi
 
 # The manifest of a new package, to be committed once its layouts are
 # signed off

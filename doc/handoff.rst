@@ -22,9 +22,9 @@ Figures that rest on the typical-only SRAM views are estimates (section
 -----------
 
 ``make handoff`` writes one folder for each level under ``build/handoff``
-and a manifest beside them. It rebuilds nothing. It takes the routed
-layouts, the slice views and the parasitics and reports of the two whole
-sign-off runs, so ``make signoff`` calls it last. The files of each folder
+and a manifest beside them. It takes the routed layouts, the slice views
+and the parasitics and reports of the two whole sign-off runs, and writes
+only the top's timing views, so ``make signoff`` calls it last. The files of each folder
 are listed below, with LEVEL standing for the name of the level.
 
 ========================================  ===================================
@@ -36,7 +36,8 @@ File                                      Contents
 ``LEVEL.phys.v``                          Netlist with supplies and fill
 ``LEVEL_SS.spef``, ``_TT``, ``_FF``       Parasitics of the sign-off run
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   Constraints, standing alone
-``msb_slice_SS.lib``, ``_TT``, ``_FF``    Timing views of the slice only
+``LEVEL_SS.lib``, ``_TT``, ``_FF``        Timing views
+``tungsten_msb_view_check.tsv``           Top's views against its layout
 ``floorplan/``                            Floorplan scripts and pin table
 ``scan_chains.csv``, ``scan_flops.csv``   Scan chain map (section 4.1)
 ``clocks.txt``                            Clocks of registers, slices, macros
@@ -56,22 +57,36 @@ the port budgets (section 2.3). The package step replaces each call by the
 register found on the routed layout, reads the copy back and requires the
 same constraints.
 
+The slice's views are those with which the top was signed off. The top's
+views are written for the package from the parasitics of the top's
+sign-off, one corner a session. The package step then times each of them
+in a wrapper of the top's ports and compares every port bus with the
+routed top on the same parasitics. A view may not read more than 5 ps
+more optimistic, and none read more than 2.5 ps. The views carry no
+on-chip variation, so the integrator derates them as the cluster's own
+cells. ``rst_n`` and ``presetn`` are not compared, because their maximum
+delay ignores the clock latency that a view's recovery arc holds. The
+comparison of both levels is recorded in Timing Views Against the Routed
+Layouts.
+
 1.2 Limits of the package
 -------------------------
 
-The package leaves out the following, so each must be taken from
-elsewhere or rebuilt:
+The package has the following limits:
 
-* The package holds no Liberty view of the top, though the Integration
-  Notes, section 1, list one. ``make top-views`` writes one for each corner
-  from the routed top, one corner a session (Top-Level Floorplan, section
-  11), but those views were not timed against the top's sign-off.
+* The slice's views were written from the layout flow's extraction. On
+  the slice's sign-off parasitics their outputs read up to 5.3 ps more
+  optimistic in hold (``wr0_credit`` at SS, with 157.8 ps of slack), which
+  moved the top's worst hold into a slice pin by 1.0 ps (Timing Views
+  Against the Routed Layouts, section 3).
 * The three SPEF files of a level are identical apart from their date,
   since ASAP7 has one set of RC rules for every corner.
 * The stand-alone SDC of each mode names one reference register for each
   clock, chosen with all three corners loaded, while sign-off chooses one
-  at each corner (section 2.3). Where the two differ, the registers of
-  section 2.3 hold.
+  at each corner (section 2.3). At every corner the chosen register's
+  clock arrives within 1.3 ps of the sign-off's.
+* The views are of the functional mode only. Shift mode is timed from the
+  netlists and SPEF with ``LEVEL.shift.sdc``.
 
 2 Clocks and Port Budgets
 =========================

@@ -135,9 +135,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/stream.py $(SLICE_
 	  > $(TOP_DIR)/final.gds.log 2>&1 || (tail -20 $(TOP_DIR)/final.gds.log; rm -f $@; exit 1)
 
 # Timing views of the routed top, one corner a session, from an SDC
-# without its driving cells
+# without its driving cells. The views are written for the hand-off from
+# the parasitics of the top's sign-off, which the package also carries.
 TOP_VIEW_SDC    = $(TOP_DIR)/views/tungsten_msb.views.sdc
 TOP_VIEW_FILES  = $(foreach corner,$(SLICE_CORNERS),$(TOP_DIR)/views/tungsten_msb_$(corner).lib)
+TOP_VIEW_SPEF   = $(SIGNOFF_OUT)/tungsten_msb/parasitics/$(1).spef
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
@@ -147,8 +149,9 @@ $(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_DIR)/final.checked
 	! grep -q set_driving_cell $@
 	grep -q create_clock $@
 
-$(TOP_DIR)/views/tungsten_msb_%.lib: $(TOP_DIR)/final.checked $(TOP_VIEW_SDC) $(TOP_SCRIPTS)/abstract.tcl
-	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_DIR)/views/tungsten_msb_slow.spef \
+$(TOP_DIR)/views/tungsten_msb_%.lib: $(TOP_DIR)/final.checked $(TOP_VIEW_SDC) $(TOP_SCRIPTS)/abstract.tcl FORCE
+	test -f $(call TOP_VIEW_SPEF,$*) || { echo "$(call TOP_VIEW_SPEF,$*) is missing: run the top's sign-off first"; exit 1; }
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(call TOP_VIEW_SPEF,$*) \
 	  $(PNR_RUN) -log $(TOP_DIR)/views/$*.log $(TOP_SCRIPTS)/abstract.tcl
 	grep -q 'cell *( *"\?tungsten_msb"\? *)' $@
 

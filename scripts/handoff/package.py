@@ -29,6 +29,8 @@ LEVELS = {
         "macros": ["fakeram_256x64"],
         "lef": "flow/msb_slice_views/msb_slice.lef",
         "libs": "flow/msb_slice_views/msb_slice_CORNER.lib",
+        "view_writer": "views",
+        "view_check": False,
         "block_views": None,
         "block_netlists": [],
         "clock_pins": None,
@@ -39,7 +41,9 @@ LEVELS = {
         "chains": 37,
         "macros": ["fakeram7_128x64"],
         "lef": "flow/tungsten_msb/views/tungsten_msb.lef",
-        "libs": None,
+        "libs": "flow/tungsten_msb/views/tungsten_msb_CORNER.lib",
+        "view_writer": "top_views",
+        "view_check": True,
         "block_views": "flow/msb_slice_views/msb_slice_CORNER.lib",
         "block_netlists": ["flow/msb_slice/final.v"],
         "clock_pins": "u_slice*/clk",
@@ -50,6 +54,7 @@ LEVELS = {
 WRITERS = {
     "flow": "the layout flow (make slice-gds, make top-gds)",
     "views": "the slice views (make slice-views)",
+    "top_views": "the top's views (make top-views)",
     "signoff": "the whole sign-off run of the level (make signoff)",
     "platform": "the platform copy (make platform)",
     "repository": "the repository",
@@ -64,6 +69,7 @@ def parse_arguments():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="OpenROAD command line for the timing runs")
     parser.add_argument("--layout", required=True, help="layout tool command line")
+    parser.add_argument("--sta", required=True, help="static timer command line for the view check")
     return parser.parse_args()
 
 
@@ -85,13 +91,14 @@ def inputs(level, build, signoff):
     run = signoff / level
     found = {
         flow / "final.gds": "flow", flow / "final.def": "flow", flow / "final.v": "flow",
-        flow / "final.odb": "flow", build / setting["lef"]: "views" if setting["libs"] else "flow",
+        flow / "final.odb": "flow", build / setting["lef"]: "views" if level == "msb_slice" else "flow",
         run / "report.json": "signoff",
     }
+
     for corner in CORNERS:
         found[run / "parasitics" / f"{corner}.spef"] = "signoff"
         if setting["libs"]:
-            found[build / setting["libs"].replace("CORNER", corner)] = "views"
+            found[build / setting["libs"].replace("CORNER", corner)] = setting["view_writer"]
         if setting["block_views"]:
             found[build / setting["block_views"].replace("CORNER", corner)] = "views"
         for mode in MODES:
@@ -206,6 +213,24 @@ def constraints(level, arguments, build, signoff, out, work):
         print(f"handoff: {copied} stands alone and reads as the project's SDC")
 
 
+# The views of a level against its routed layout, both with the sign-off's
+# parasitics, and the stand-alone SDC's reference registers against the
+# sign-off's at each corner
+def view_check(level, arguments, build, signoff, out, work):
+    setting = LEVELS[level]
+    report = work / "view_check" / "report.tsv"
+    report.parent.mkdir(parents=True, exist_ok=True)
+    run([sys.executable, str(SCRIPTS / "view_check.py"), "--netlist", str(build / "flow" / level / "final.v"),
+         "--spef", str(signoff / level / "parasitics" / "CORNER.spef"), "--sdc", f"constraints/{level}.func.sdc",
+         "--block-view", str(build / setting["block_views"]), "--views", str(build / setting["libs"]),
+         "--platform", str(build / "platform" / "asap7"), "--standalone", str(out / f"{level}.func.sdc"),
+         "--sta", arguments.sta, "--work", str(report.parent), "--report", str(report)],
+        work / "view_check.log")
+    copy(report, out / f"{level}_view_check.tsv")
+    copy(work / "view_check.log", out / f"{level}_view_check.txt")
+    print(f"handoff: the views of {level} agree with its routed layout")
+
+
 def package(level, arguments, build, signoff, root, runs):
     setting = LEVELS[level]
     flow = build / "flow" / level
@@ -228,6 +253,8 @@ def package(level, arguments, build, signoff, root, runs):
         if setting["libs"]:
             copy(build / setting["libs"].replace("CORNER", corner), out / f"{level}_{corner}.lib")
     constraints(level, arguments, build, signoff, out, work)
+    if setting["view_check"]:
+        view_check(level, arguments, build, signoff, out, work)
 
     # Floorplan and pin order
     for name in setting["floorplan"]:
