@@ -220,7 +220,8 @@ def view_check(level, arguments, build, signoff, out, work):
     setting = LEVELS[level]
     report = work / "view_check" / "report.tsv"
     report.parent.mkdir(parents=True, exist_ok=True)
-    run([sys.executable, str(SCRIPTS / "view_check.py"), "--netlist", str(build / "flow" / level / "final.v"),
+    run([sys.executable, str(SCRIPTS / "view_check.py"), "--top", level, "--macros", *setting["macros"],
+         "--netlist", str(build / "flow" / level / "final.v"),
          "--spef", str(signoff / level / "parasitics" / "CORNER.spef"), "--sdc", f"constraints/{level}.func.sdc",
          "--block-view", str(build / setting["block_views"]), "--views", str(build / setting["libs"]),
          "--platform", str(build / "platform" / "asap7"), "--standalone", str(out / f"{level}.func.sdc"),
