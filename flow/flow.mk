@@ -9,7 +9,10 @@ BUILD          ?= build
 PLATFORM_DIR   := $(BUILD)/platform/asap7
 PLATFORM_STAMP := $(BUILD)/platform/asap7.stamp
 FLOW_DIR       := $(BUILD)/flow
-TOP_DIR        := $(FLOW_DIR)/tungsten_msb
+# TOP_GRID=dense builds the top with M8 and M9 straps at half the pitch,
+# for supply bumps at 60 um, in a folder of its own
+TOP_GRID       ?=
+TOP_DIR        := $(FLOW_DIR)/tungsten_msb$(if $(TOP_GRID),_grid_$(TOP_GRID))
 
 # A queue depth given here holds for one run, which builds in a folder of
 # its own. Left empty, the package value holds.
@@ -40,7 +43,7 @@ SLICE_RTL      := $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL        := $(sort $(wildcard rtl/top/*.sv))
 
 SLICE_SYNTH    := $(SLICE_DIR)/synth
-TOP_SYNTH      := $(TOP_DIR)/synth
+TOP_SYNTH      := $(FLOW_DIR)/tungsten_msb/synth
 
 # A depth override builds from a copy of the package with that one value
 ifneq ($(WRITE_QUEUE_DEPTH),)

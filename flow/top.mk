@@ -50,7 +50,8 @@ TOP_SDC        ?= constraints/tungsten_msb.func.sdc
 TOP_NETLIST    ?= $(TOP_SYNTH)/tungsten_msb.v
 TOP_SCRIPTS    := flow/tungsten_msb
 TOP_COMMON     := $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl $(SLICE_VIEW_FILES)
-TOP_ENV         = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(SLICE_VIEWS)
+TOP_ENV         = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(SLICE_VIEWS) \
+                  FLOW_GRID_VARIANT=$(TOP_GRID)
 TOP_STAGE       = $(TOP_ENV) FLOW_INPUT=$(1) $(PNR_RUN) -log $(TOP_DIR)/$(2).log $(TOP_SCRIPTS)/$(3).tcl
 
 .PHONY: top-floorplan top-place top-picture
@@ -192,6 +193,28 @@ $(PITCH_DIR)/ir_%.done: $(PITCH_DIR)/sources_%.toml signoff/tungsten_msb.toml
 	python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
 	  print('pitch $* um: drop', figures['ir_drop_pct'], '%')" $(SIGNOFF_OUT)/top_ir_pitch$*/report.json
 	touch $@
+
+# The dense grid, built to GDS in a folder of its own and signed off whole
+# with bumps at 60 um, from a copy of the top's configuration that names
+# the variant's files and feed points
+GRID_VARIANT    := dense
+GRID_STUDY      := $(BUILD)/grid
+GRID_FLOW       := $(FLOW_DIR)/tungsten_msb_grid_$(GRID_VARIANT)
+GRID_CONFIG     := $(GRID_STUDY)/tungsten_msb_grid_$(GRID_VARIANT).toml
+
+.PHONY: top-grid-study
+top-grid-study:
+	@mkdir -p $(GRID_STUDY)
+	$(MAKE) --no-print-directory top-gds top-power-sources TOP_GRID=$(GRID_VARIANT)
+	python3 scripts/handoff/pin_table.py $(GRID_FLOW)/final.def --level tungsten_msb --out $(GRID_STUDY)/pins.csv
+	sed -e '/^\(def\|gds\) /s|build/flow/tungsten_msb/|$(GRID_FLOW)/|' \
+	  -e 's|build/pin_tables/tungsten_msb/pins.csv|$(GRID_STUDY)/pins.csv|' signoff/tungsten_msb.toml > $(GRID_CONFIG)
+	grep -q '$(GRID_FLOW)/final.def' $(GRID_CONFIG)
+	python3 scripts/power_config.py $(GRID_FLOW)/power_sources.toml $(GRID_CONFIG)
+	$(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tungsten_msb_grid_$(GRID_VARIANT) \
+	  > $(GRID_STUDY)/signoff.log 2>&1 || true
+	tail -3 $(GRID_STUDY)/signoff.log
+	grep -q "^SIGNOFF PASS" $(GRID_STUDY)/signoff.log
 
 # Chains are traced from the stitch on. The grid is traced where cells
 # stand legally on their rows, which is not so after global placement.

@@ -97,6 +97,18 @@ set supply_pin_layer      M9
 set bump_pitch            40.0
 set bump_pad              16.0
 
+# The dense grid puts one more M8 and M9 pair between each two, which
+# carries bumps at 60 um within the drop limit. The signal layers below
+# are unchanged.
+set grid_variant [expr {[info exists ::env(FLOW_GRID_VARIANT)] ? $::env(FLOW_GRID_VARIANT) : ""}]
+if {$grid_variant eq "dense"} {
+  set strap_m8            {width 1.600 spacing 1.100 pitch 5.4 offset 6.0}
+  set strap_m9            {width 1.600 spacing 1.100 pitch 5.4 offset 6.0}
+  set bump_pitch          60.0
+} elseif {$grid_variant ne ""} {
+  error "unknown grid variant $grid_variant"
+}
+
 # =============================================================================
 # Scan
 # =============================================================================
