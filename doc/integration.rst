@@ -18,7 +18,7 @@ View            Contents
 ==============  ===============================================================
 GDS             Merged layout of the top with its four slices
 LEF             Abstract of the top, pins on M4 to M7, supply on M8 and M9
-Liberty         One file per corner (SS, TT, FF), written from the routed top
+Liberty         One file per corner (SS, TT, FF), function mode, without derate
 Netlist         Routed Verilog netlist with scan
 SPEF            Parasitics at each corner
 SDC             Constraints for the modes ``func`` and ``shift``

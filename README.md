@@ -115,6 +115,12 @@ Closed, with the record of each:
 - Hand-off package (`make handoff`) with its committed manifest
   (`runs/handoff_manifest.txt`), pin-order scripts with pin tables and their
   check, and the Hand-off Notes.
+- Timing views of the top in the package, written from the parasitics of
+  the top's sign-off. The package step times them against the routed top,
+  port bus by port bus at every corner, and they read at most 2.5 ps more
+  optimistic, against a limit of 5 ps. The stand-alone SDC's reference
+  registers arrive within 1.3 ps of those that sign-off chooses at each
+  corner (`runs/view_check.rst`).
 
 Open:
 
@@ -132,10 +138,14 @@ Open:
   (15 draws), with no marker. The draws favour some windows, so further
   seeds add few in the slice and about 2% of the die a draw at the top
   (`runs/drc_coverage.rst`).
-- The hand-off package holds no Liberty view of the top, and its
-  stand-alone SDC names one reference register for each clock for all
-  corners, while sign-off chooses one at each corner (Hand-off Notes,
-  section 1.2).
+- The slice's views, with which the top was signed off, were written
+  from the layout flow's extraction. On the slice's sign-off parasitics
+  their outputs read up to 5.3 ps more optimistic in hold (SS, 157.8 ps of
+  slack), over the view check's limit of 5 ps (`signoff/pending`). Timed
+  with views from the sign-off's parasitics, the top's worst hold into a
+  slice pin fell by 1.0 ps and its worst paths did not move. The fix
+  moves the slice's sign-off ahead of the top's layout, which was not
+  rebuilt (`runs/view_check.rst`).
 - No test patterns were generated and no fault coverage was measured.
 
 ## Use
@@ -160,6 +170,8 @@ checks of both levels. Other targets:
 | `make top-ir-pitch PITCHES="60 80"` | Static drop of the top with its bumps at other pitches |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the own checks, the hand-off package and its manifest |
 | `make handoff`, `make handoff-record` | Hand-off package of both levels, and its manifest written into `runs/` |
+| `make top-views`, `make view-check-slice`, `make view-check-case` | Timing views of the top, the slice's views against the routed slice, and the view check on a wrong view |
+| `make top-grid-study` | The top with the dense M8 and M9 grid (`TOP_GRID=dense`), signed off whole with bumps at 60 um |
 | `make scan-shift-slice`, `make scan-shift-top`, `make reset-x`, `make idle-power`, `make flat-timing`, `make vt-mix`, `make check-shape` | The project's own scan, reset, power, flat timing, Vt mix and shape checks |
 | `make check-pins-slice`, `make check-pins-top` | Routed pins against the committed pin tables |
 | `make worst-paths`, `make hold-cells` | Worst paths and hold cells of the signed-off layouts |
