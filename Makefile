@@ -14,6 +14,7 @@ include tests/mutants.mk
 -include tests/flat.mk
 -include tests/analysis.mk
 -include tests/depth.mk
+-include tests/dft.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= $(shell nproc)

@@ -296,11 +296,39 @@ The test mode is set by ``scan_en`` alone, as follows:
 
 In the shift mode of run T18 the worst setup slack is +1,685.6 ps at SS
 and the worst hold slack +8.2 ps at FF. The slice's sign-off of run R9
-gives +5,733.0 ps of setup in the shift mode. No test patterns were generated and no fault
-coverage was measured. The equivalence checks of sign-off compare the
-netlists with ``scan_en`` at 0 only.
+gives +5,733.0 ps of setup in the shift mode. The equivalence checks of
+sign-off compare the netlists with ``scan_en`` at 0 only.
 
-4.3 Flops without scan
+4.3 Test patterns
+-----------------
+
+Stuck-at patterns are generated for the routed netlists by ``make
+fault-grade-slice`` and ``make fault-grade-top``, each capture cycle with
+``scan_en`` at 0, ``rst_n`` and ``presetn`` at 1 and one pulse of both
+clocks. The figures of the block and of the slice alone are listed below
+(Stuck-at Fault Coverage, section 3).
+
+==============================  ==========  ==========
+Figure                          Slice       Block
+==============================  ==========  ==========
+Pin faults                      121,892     836,358
+Patterns                        141         2,896
+Fault coverage                  69.03 %     77.85 %
+Test coverage                   78.17 %     87.11 %
+Test coverage, capture only     43.30 %     46.88 %
+==============================  ==========  ==========
+
+The chain test, a flush through every chain ahead of the patterns, is
+credited with the faults on the scan paths and the clock pins, 300,698
+faults of the block. The largest loss is the logic around the SRAMs
+(94,872 faults), which only a memory test can reach. The pattern files
+give each chain's load and expected unload, with X where the value is
+unknown. ``make fault-patterns-check`` shifts the first 16 patterns of each
+level through the chains of the routed netlists in the simulator and found
+no wrong bit. Only stuck-at faults are graded, so there are no transition
+patterns, and the SRAMs have no memory test.
+
+4.4 Flops without scan
 ----------------------
 
 The shift check reports eight flops without scan. Each is a stage of a
@@ -319,7 +347,7 @@ Synchronizer, stages 1 and 2           Clock  Synchronizes
 The three synchronizers into ``pclk`` have no clear and are scanned on
 chain 12. No chain ends on a synchronizer's first stage.
 
-4.4 Chain order
+4.5 Chain order
 ---------------
 
 Full scan uses ``SDFH`` flops, swapped in after the floorplan and stitched

@@ -115,6 +115,10 @@ Closed, with the record of each:
 - Hand-off package (`make handoff`) with its committed manifest
   (`runs/handoff_manifest.txt`), pin-order scripts with pin tables and their
   check, and the Hand-off Notes.
+- Stuck-at fault grading and scan patterns of the routed netlists: 77.85%
+  fault coverage and 87.11% test coverage of the block with 2,896
+  patterns, and every simulated pattern unloaded as expected
+  (`runs/fault_coverage.rst`, Hand-off Notes, section 4.3).
 - Timing views of the top in the package, written from the parasitics of
   the top's sign-off. The package step times them against the routed top,
   port bus by port bus at every corner, and they read at most 2.5 ps more
@@ -146,7 +150,12 @@ Open:
   slice pin fell by 1.0 ps and its worst paths did not move. The fix
   moves the slice's sign-off ahead of the top's layout, which was not
   rebuilt (`runs/view_check.rst`).
-- No test patterns were generated and no fault coverage was measured.
+- Stuck-at patterns cover 87.11% of the block's testable faults, 46.88%
+  without the faults credited to the chain test. The logic around the
+  SRAMs (94,872 of 836,358 faults) needs a memory test, which the block
+  does not have. There are no transition patterns, and only the first 16
+  patterns of each level were simulated through the chains
+  (`runs/fault_coverage.rst`).
 
 ## Use
 
@@ -171,6 +180,7 @@ checks of both levels. Other targets:
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the own checks, the hand-off package and its manifest |
 | `make handoff`, `make handoff-record` | Hand-off package of both levels, and its manifest written into `runs/` |
 | `make top-views`, `make view-check-slice`, `make view-check-case` | Timing views of the top, the slice's views against the routed slice, and the view check on a wrong view |
+| `make fault-grade-slice`, `make fault-grade-top`, `make fault-patterns-check`, `make dft-cases` | Stuck-at fault grading and scan patterns of the routed netlists, the patterns shifted through the chains in the simulator, and the bad-input cases |
 | `make top-grid-study` | The top with the dense M8 and M9 grid (`TOP_GRID=dense`), signed off whole with bumps at 60 um |
 | `make scan-shift-slice`, `make scan-shift-top`, `make reset-x`, `make idle-power`, `make flat-timing`, `make vt-mix`, `make check-shape` | The project's own scan, reset, power, flat timing, Vt mix and shape checks |
 | `make check-pins-slice`, `make check-pins-top` | Routed pins against the committed pin tables |
@@ -189,7 +199,9 @@ its date.
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, with Verilator, Yosys, SymbiYosys and the Yices
-solver, OpenROAD and its static timer `sta`, KLayout and Python 3.11. The ASAP7 platform is read
+solver, OpenROAD and its static timer `sta`, KLayout, Python 3.11 and a
+C++17 compiler. The fault grader installs the `python-sat` package from
+PyPI into a virtual environment under `build/` on first use. The ASAP7 platform is read
 from `$FLOW_HOME/platforms/asap7` and copied under `build/` without the
 withdrawn shape at every build.
 
