@@ -126,11 +126,12 @@ def verilog_expression(text):
             result = f"~{result}"
         return result
 
+    # Liberty binds ^ ahead of AND, and Verilog the other way round
     def exclusive():
         result = primary()
         while peek() == "^":
             take()
-            result = f"{result} ^ {primary()}"
+            result = f"({result} ^ {primary()})"
         return result
 
     def conjunction():
