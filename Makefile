@@ -174,7 +174,7 @@ handoff-cases: $(SLICE_DIR)/5_detail_place.odb
 	  --resolved tests/cases/handoff/resolved.sdc --out $(HANDOFF_CASES)/second_source.sdc,second_source,reads outside the file)
 	@$(call handoff_expect_failure,python3 scripts/handoff/package.py --build $(HANDOFF_CASES)/empty \
 	  --signoff $(HANDOFF_CASES)/empty --out $(HANDOFF_CASES)/empty/handoff --work $(HANDOFF_CASES)/empty/work \
-	  --timer false --layout false,missing_inputs,inputs are missing)
+	  --timer false --layout false --sta false,missing_inputs,inputs are missing)
 
 # =============================================================================
 # Sign-off
