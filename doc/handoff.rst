@@ -208,9 +208,12 @@ the bumps and the package comes on top of it.
 A coarser array does not serve. On the layout of run T18, arrays at 60 um
 and 80 um gave 3.26% and 3.93% of drop on VDD, against the limit of 2.0%
 (Supply Pitch Study of the Top, section 2). With the M8 and M9 straps at
-half their pitch, 5.4 um, a scratch build of the top gave 1.76% at 60 um
-with routing and flow timing closed, but that grid has not been signed
-off and is not delivered (same record, section 4).
+half their pitch, 5.4 um, the top (run T19, ``make top-grid-study``)
+passed the whole sign-off with bumps at 60 um, at 1.76% on VDD and 1.51%
+on VSS, +76.2 ps of setup and +10.1 ps of hold. That layout is not the
+one delivered, so a cluster that can only offer 60 um must ask for it,
+and the package, the DRC draws and the records would then be made again
+for run T19 (same record, section 4).
 
 3.2 Power and drop
 ------------------

@@ -282,6 +282,7 @@ Bumps and grid                                       VDD (%)    VSS (%)    Run
 Macro M5 and M6 straps, M8 and M9 at 10.8 um         3.4        2.0        T7
 40 um, M5 and M6 at 5.4 um, macro M7 straps          2.02       not run    T14
 40 um, M5 at 5.4 um, M6 at 10.8 um, macro M7 straps  1.73       1.89       T15
+60 um, as T15 with M8 and M9 at 5.4 um               1.76       1.51       T19
 ===================================================  =========  =========  =====
 
 The drop of run T15 is worst at the release-order table macro on VDD
@@ -289,6 +290,11 @@ The drop of run T15 is worst at the release-order table macro on VDD
 macro's power is the 1.5 mW of the specification plus its Liberty power,
 and that of each slice the 43.5 mW of the slice's own sign-off run, so
 both figures are estimates.
+
+The last row is the dense grid, a variant of the flow (``TOP_GRID=dense``)
+that adds one M8 and M9 pair between each two of the grid above, for
+bumps at 60 um. Its layout, run T19, passed the whole sign-off, but the
+released layout is run T18 (Supply Pitch Study of the Top, section 4).
 
 8 Clock Tree
 ============

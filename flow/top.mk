@@ -196,7 +196,8 @@ $(PITCH_DIR)/ir_%.done: $(PITCH_DIR)/sources_%.toml signoff/tungsten_msb.toml
 
 # The dense grid, built to GDS in a folder of its own and signed off whole
 # with bumps at 60 um, from a copy of the top's configuration that names
-# the variant's files and feed points
+# the variant's files and feed points. Its figures stand in runs/signoff.csv
+# under the copy's name, written once with SIGNOFF_ARGS=--record.
 GRID_VARIANT    := dense
 GRID_STUDY      := $(BUILD)/grid
 GRID_FLOW       := $(FLOW_DIR)/tungsten_msb_grid_$(GRID_VARIANT)
@@ -211,7 +212,7 @@ top-grid-study:
 	  -e 's|build/pin_tables/tungsten_msb/pins.csv|$(GRID_STUDY)/pins.csv|' signoff/tungsten_msb.toml > $(GRID_CONFIG)
 	grep -q '$(GRID_FLOW)/final.def' $(GRID_CONFIG)
 	python3 scripts/power_config.py $(GRID_FLOW)/power_sources.toml $(GRID_CONFIG)
-	$(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tungsten_msb_grid_$(GRID_VARIANT) \
+	$(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tungsten_msb_grid_$(GRID_VARIANT) \
 	  > $(GRID_STUDY)/signoff.log 2>&1 || true
 	tail -3 $(GRID_STUDY)/signoff.log
 	grep -q "^SIGNOFF PASS" $(GRID_STUDY)/signoff.log

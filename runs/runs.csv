@@ -47,3 +47,4 @@ R9,msb_slice,depth 6 RTL,6,final (scan chains by clock net),0,0,186.1,9.1,0,0,27
 T16,tungsten_msb,top RTL with 12 clk chains,6,final (slice of R9; scan chains by clock net),0,0,54.6,2.4,0,0,7525.4,44066,0.534,hold_cells.rst
 T17,tungsten_msb,top RTL with 12 clk chains,6,final (port nets held; sign-off FAIL electrical; layout not kept),-,-,-,-,0,0,-,-,-,hold_cells.rst
 T18,tungsten_msb,top RTL with 12 clk chains,6,final (scan_en buffers held; ECO hold margin 12 ps; sign-off PASS),0,0,52.3,10.2,0,0,7560.2,44056,0.535,hold_cells.rst
+T19,tungsten_msb,top RTL with 12 clk chains,6,final (dense M8 and M9 grid variant of T18 for bumps at 60 um; sign-off PASS),0,0,53.0,11.8,0,0,7566.9,43988,0.535,supply_pitch.rst

@@ -34,3 +34,21 @@ tungsten_msb,setup_slack_ns,0.068173
 tungsten_msb,synth_cells,30883
 tungsten_msb,timed_endpoints,53396
 tungsten_msb,wire_length_um,858684
+tungsten_msb_grid_dense,bench_idle_end_ns,5869
+tungsten_msb_grid_dense,bench_idle_start_ns,3013
+tungsten_msb_grid_dense,bench_load_end_ns,2328
+tungsten_msb_grid_dense,bench_load_start_ns,843
+tungsten_msb_grid_dense,bench_meshlet_cycles,195
+tungsten_msb_grid_dense,cell_area_um2,7566.95
+tungsten_msb_grid_dense,core_area_um2,135210
+tungsten_msb_grid_dense,die_area_um2,136901
+tungsten_msb_grid_dense,excepted_endpoints,324
+tungsten_msb_grid_dense,exceptions,18
+tungsten_msb_grid_dense,hold_slack_ns,0.010139
+tungsten_msb_grid_dense,max_delays_ns,10.952
+tungsten_msb_grid_dense,period_ns,0.952
+tungsten_msb_grid_dense,power_mw,210.991
+tungsten_msb_grid_dense,setup_slack_ns,0.076181
+tungsten_msb_grid_dense,synth_cells,30883
+tungsten_msb_grid_dense,timed_endpoints,53396
+tungsten_msb_grid_dense,wire_length_um,835192

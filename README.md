@@ -105,8 +105,10 @@ Closed, with the record of each:
   on R9 and T18.
 - Vt mix of the routed netlists (`runs/vt_mix.txt`).
 - Supply pitch (`runs/supply_pitch.rst`): the block needs bumps at 40 um
-  or finer. With M8 and M9 straps at 5.4 um, measured on a scratch build
-  only, 60 um would serve.
+  or finer. The dense grid, M8 and M9 straps at 5.4 um, is a variant of
+  the flow (`make top-grid-study`). Its layout, run T19, passed the whole
+  sign-off with bumps at 60 um (drop 1.76% VDD, 1.51% VSS, setup
+  +76.2 ps, hold +10.1 ps, `runs/tungsten_msb_grid_dense_signoff.txt`).
 - DRC draws and their union coverage, with no marker in any draw
   (`runs/drc_coverage.rst`).
 - Depth against rate (`runs/depth_rate.rst`). The reference model now
@@ -135,8 +137,9 @@ Open:
   proof of mutant 22 holds with `scan_en` low only.
 - The SRAM macros have typical timing views only, so every slack on a
   macro path, the slices' views, the power and the drop are estimates.
-- The top's drop needs supply bumps at 40 um or finer. The denser grid
-  that would carry 60 um has not been signed off.
+- The released top needs supply bumps at 40 um or finer. The dense grid
+  of run T19 carries 60 um and is signed off, but it is a study: the
+  package, the DRC draws and the other records are of run T18.
 - The sign-off deck samples windows, and the draws together covered
   116 of the slice's 171 windows (21 draws) and 1,032 of the top's 1,431
   (15 draws), with no marker. The draws favour some windows, so further
