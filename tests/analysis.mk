@@ -63,7 +63,7 @@ hold-cells:
 # draws, each in a folder of its own, and the windows that all of them
 # checked together with the whole run's. The whole run is seed 1.
 DRC_SEEDS_SLICE ?= $(shell seq 2 21)
-DRC_SEEDS_TOP   ?= $(shell seq 2 15)
+DRC_SEEDS_TOP   ?= $(shell seq 2 26)
 DRC_JOBS       ?= 4
 PYTHON_EXE     ?= python3
 

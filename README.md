@@ -23,8 +23,10 @@ its manifest equal to the committed one, in 2 h 33 min
 The figures below are those of the release layouts. Later commits leave
 the RTL, the constraints and the layouts unchanged. They add run records,
 documents, the proof that closes mutant 22, a macro table in the hand-off
-clock summary, and the same-cycle pop in the reference model's queue
-room.
+clock summary, the same-cycle pop in the reference model's queue room,
+the top's timing views in the hand-off package with their check, stuck-at
+fault grading and scan patterns, further DRC draws, and the dense supply
+grid as a signed-off variant of the top (run T19).
 
 ## Targets and results
 
@@ -50,6 +52,7 @@ same figures. Figures that rest on the typical-only SRAM views are estimates.
 | Idle power over full load | <= 15% | 2.4% of standard-cell power (estimate) | `make idle-power` on R9 and T18 |
 | Static IR drop, slice | <= 1.0% | 0.36% VDD, 0.34% VSS (estimate) | slice sign-off, R9 |
 | Static IR drop, top, bumps at 40 um | <= 2.0% | 1.74% VDD, 1.89% VSS (estimate) | top sign-off, T18 |
+| Static IR drop, top, dense grid, bumps at 60 um | <= 2.0% | 1.76% VDD, 1.51% VSS (estimate) | variant sign-off, T19 |
 | SLVT share of instances | <= 32% | 0.27% slice, 13.55% top, 6.14% whole block | `make vt-mix` on R9 and T18 |
 | Partition utilization at start | 53% | 53.8% placed, 54.9% routed | runs P11 and R9 |
 | Channels between partitions | <= 12 um | 6.53 um | Top Floorplan document, section 4 |
@@ -58,6 +61,7 @@ same figures. Figures that rest on the typical-only SRAM views are estimates.
 | Die area, slice | <= 15,948 um2 | 15,947.1 um2 | slice sign-off goal, R9 |
 | Scan chains | <= 1,000 flops | slice 6 x 795, top 11 x 915, 1 x 913 and 1 x 53 | `make scan-shift-slice`, `make scan-shift-top` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF | `make check-shape` |
+| Stuck-at test coverage, whole block | no target | 87.11% (46.88% without the chain test) | `make fault-grade-top` on R9 and T18 |
 | Line and branch coverage | >= 90% | 100% and 100%, both levels | sign-off coverage check |
 | Mutants caught, draws 1 and 2 | 26 of 30, 14 of 20 control | top 27 and 30 of 30, 19 of 20; slice 30 of 30, 17 of 20 | Test Plan, section 9 |
 | Cells, slice, buffers and ties aside (planned 44,000) | 1.5 x planned | 10,860 | slice sign-off, size check |
