@@ -451,9 +451,9 @@ left out.
 
 The sign-off DRC deck checks a fifth of the 10 um windows of the die in
 each draw, 287 of the top's 1,431 and 36 of the slice's 171. Twenty-one
-draws of the slice of run R9 checked 116 of its windows together, and 15
-draws of the top of run T18 checked 1,032 (Runs R9 and T18: DRC Draws and
-Coverage, section 2). The other 55 windows of the slice and 399 of the
+draws of the slice of run R9 checked 116 of its windows together, and 26
+draws of the top of run T18 checked 1,259 (Runs R9 and T18: DRC Draws and
+Coverage, section 2). The other 55 windows of the slice and 172 of the
 top were not checked. No draw found a violation. Markers in rules that the
 kit's stock blocks also break are not judged (216,663 markers in 16 rules
 at the top and 15,150 in 10 rules in the slice, in the sign-off runs).

@@ -145,10 +145,10 @@ Open:
   of run T19 carries 60 um and is signed off, but it is a study: the
   package, the DRC draws and the other records are of run T18.
 - The sign-off deck samples windows, and the draws together covered
-  116 of the slice's 171 windows (21 draws) and 1,032 of the top's 1,431
-  (15 draws), with no marker. The draws favour some windows, so further
-  seeds add few in the slice and about 2% of the die a draw at the top
-  (`runs/drc_coverage.rst`).
+  116 of the slice's 171 windows (21 draws) and 1,259 of the top's 1,431
+  (26 draws, 88.0%), with no marker. The draws favour some windows, so
+  further seeds add few in the slice and about 1% of the die a draw at the
+  top (`runs/drc_coverage.rst`).
 - The slice's views, with which the top was signed off, were written
   from the layout flow's extraction. On the slice's sign-off parasitics
   their outputs read up to 5.3 ps more optimistic in hold (SS, 157.8 ps of
