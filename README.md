@@ -26,7 +26,9 @@ documents, the proof that closes mutant 22, a macro table in the hand-off
 clock summary, the same-cycle pop in the reference model's queue room,
 the top's timing views in the hand-off package with their check, stuck-at
 fault grading and scan patterns, further DRC draws, and the dense supply
-grid as a signed-off variant of the top (run T19).
+grid as a signed-off variant of the top (run T19). Those figures were
+measured on the trees of commits 3ab1c47 to 73c6524, on the unchanged
+layouts R9 and T18 and the new run T19.
 
 ## Targets and results
 
