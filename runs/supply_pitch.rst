@@ -79,20 +79,20 @@ passed (``runs/tungsten_msb_grid_dense_signoff.txt``), and its figures
 are recorded in ``runs/signoff.csv`` under ``tungsten_msb_grid_dense``.
 The two layouts are compared below.
 
-==============================  ================  ==================
-Figure                          Run T18           Run T19
-                                (signed-off grid) (dense grid)
-==============================  ================  ==================
-Flow setup / hold, ps           +52.3 / +10.2     +53.0 / +11.8
-Sign-off setup (SS), ps         +68.2             +76.2
-Sign-off hold (FF), ps          +8.2              +10.1
-Routing violations, final       0                 0
-Standard cells                  44,056            43,988
-Power, mW (estimate)            212.02            210.99
-Drop at 40 um, VDD / VSS, %     1.74 / 1.89       not run
-Drop at 60 um, VDD / VSS, %     3.26 / 2.40       1.76 / 1.51
-Drop at 80 um, VDD / VSS, %     3.93 / 3.65       2.24 / 2.25
-==============================  ================  ==================
+==============================  ===================  ==================
+Figure                          Run T18              Run T19
+                                (signed-off grid)    (dense grid)
+==============================  ===================  ==================
+Flow setup / hold, ps           +52.3 / +10.2        +53.0 / +11.8
+Sign-off setup (SS), ps         +68.2                +76.2
+Sign-off hold (FF), ps          +8.2                 +10.1
+Routing violations, final       0                    0
+Standard cells                  44,056               43,988
+Power, mW (estimate)            212.02               210.99
+Drop at 40 um, VDD / VSS, %     1.74 / 1.89          not run
+Drop at 60 um, VDD / VSS, %     3.26 / 2.40          1.76 / 1.51
+Drop at 80 um, VDD / VSS, %     3.93 / 3.65          2.24 / 2.25
+==============================  ===================  ==================
 
 .. code-block:: text
 
