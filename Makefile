@@ -119,17 +119,17 @@ view_check = python3 scripts/handoff/view_check.py --top $(1) --macros $(2) --ne
 
 .PHONY: view-check-slice view-check-top view-check-case
 view-check-slice:
-	$(call view_check,msb_slice,fakeram_256x64,--views $(SLICE_VIEWS)/msb_slice_CORNER.lib \
+	$(call view_check,msb_slice,fakeram_256x64,--views $(SLICE_SIGNOFF_VIEWS)/msb_slice_CORNER.lib \
 	  --standalone $(HANDOFF_DIR)/msb_slice/msb_slice.func.sdc,msb_slice)
 
 view-check-top: top-views
 	$(call view_check,tungsten_msb,fakeram7_128x64,--views $(TOP_DIR)/views/tungsten_msb_CORNER.lib \
-	  --block-view $(SLICE_VIEWS)/msb_slice_CORNER.lib --standalone $(HANDOFF_DIR)/tungsten_msb/tungsten_msb.func.sdc,tungsten_msb)
+	  --block-view $(SLICE_SIGNOFF_VIEWS)/msb_slice_CORNER.lib --standalone $(HANDOFF_DIR)/tungsten_msb/tungsten_msb.func.sdc,tungsten_msb)
 
 view-check-case: top-views
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@if $(call view_check,tungsten_msb,fakeram7_128x64,--views $(TOP_DIR)/views/tungsten_msb_FF.lib \
-	  --block-view $(SLICE_VIEWS)/msb_slice_CORNER.lib --corners SS,fast_as_slow) > $(VIEW_CHECK_DIR)/fast_as_slow.out 2>&1; then \
+	  --block-view $(SLICE_SIGNOFF_VIEWS)/msb_slice_CORNER.lib --corners SS,fast_as_slow) > $(VIEW_CHECK_DIR)/fast_as_slow.out 2>&1; then \
 	  echo "case fast_as_slow: the view check passed the fast view at the slow corner"; exit 1; \
 	elif ! grep -q "ps optimistic" $(VIEW_CHECK_DIR)/fast_as_slow.out; then \
 	  echo "case fast_as_slow: the view check failed, but not on a slack"; tail -5 $(VIEW_CHECK_DIR)/fast_as_slow.out; exit 1; \
@@ -172,6 +172,10 @@ handoff-cases: $(SLICE_DIR)/5_detail_place.odb
 	  tests/cases/handoff/resolved.sdc tests/cases/handoff/unpropagated.sdc,unpropagated,resolved.sdc:8: set_propagated_clock)
 	@$(call handoff_expect_failure,python3 scripts/handoff/standalone_sdc.py tests/cases/handoff/second_source.sdc \
 	  --resolved tests/cases/handoff/resolved.sdc --out $(HANDOFF_CASES)/second_source.sdc,second_source,reads outside the file)
+	@$(call handoff_expect_failure,python3 scripts/handoff/run_current.py tests/cases/handoff/stale_run.json \
+	  constraints/msb_slice.func.sdc,stale_run,constraints/msb_slice.func.sdc has changed since the run)
+	@$(call handoff_expect_failure,python3 scripts/handoff/run_current.py tests/cases/handoff/partial_run.json \
+	  constraints/msb_slice.func.sdc,partial_run,verdict is PARTIAL, not PASS)
 	@$(call handoff_expect_failure,python3 scripts/handoff/package.py --build $(HANDOFF_CASES)/empty \
 	  --signoff $(HANDOFF_CASES)/empty --out $(HANDOFF_CASES)/empty/handoff --work $(HANDOFF_CASES)/empty/work \
 	  --timer false --layout false --sta false,missing_inputs,inputs are missing)
@@ -180,7 +184,8 @@ handoff-cases: $(SLICE_DIR)/5_detail_place.odb
 # Sign-off
 # =============================================================================
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the slice first, then the project's own checks. The committed feed
+# level, the slice first and the top with the views written from the
+# slice's sign-off parasitics, then the project's own checks. The committed feed
 # points must be those of the layout just built. The hand-off package takes
 # the sign-off runs' parasitics and reports, so it is made last, and its
 # manifest must equal the committed one. Every step runs, and the target
@@ -194,6 +199,7 @@ signoff: slice-gds top-gds $(TOP_SOURCES)
 	python3 scripts/power_config.py $(TOP_SOURCES) signoff/tungsten_msb.toml --check || status=1; \
 	$(MAKE) --no-print-directory pin-tables || status=1; \
 	$(SIGNOFF) run signoff/msb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory slice-signoff-views || status=1; \
 	$(SIGNOFF) run signoff/tungsten_msb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) $(PIN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \

@@ -39,6 +39,30 @@ $(SLICE_VIEWS)/msb_slice_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).checked $(SLICE
 	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(SLICE_VIEWS)/$*.log flow/msb_slice/abstract.tcl
 	grep -q 'cell *( *"\?msb_slice"\? *)' $@
 
+# Sign-off views of the slice. The top's layout is built with the views
+# above, which exist before the slice is signed off. The top's sign-off,
+# the committed views and the hand-off package take these instead: the same
+# slice and SDC, one corner a session, timed with the parasitics that the
+# slice's own whole sign-off run extracted at that corner. They are written
+# only from a run that passed on the routed slice as it is now.
+SLICE_SIGNOFF_RUN        := $(BUILD)/signoff/msb_slice
+SLICE_SIGNOFF_VIEWS      := $(FLOW_DIR)/msb_slice_signoff_views
+SLICE_SIGNOFF_VIEW_FILES := $(foreach corner,$(SLICE_CORNERS),$(SLICE_SIGNOFF_VIEWS)/msb_slice_$(corner).lib)
+
+.PHONY: slice-signoff-views
+slice-signoff-views: $(SLICE_SIGNOFF_VIEW_FILES)
+
+$(SLICE_SIGNOFF_RUN)/parasitics/%.spef:
+	@echo "$@ is missing: run the slice's whole sign-off first"; exit 1
+
+$(SLICE_SIGNOFF_VIEWS)/msb_slice_%.lib: $(SLICE_SIGNOFF_RUN)/parasitics/%.spef $(SLICE_DIR)/final.checked \
+                                        $(SLICE_VIEW_SDC) flow/msb_slice/abstract.tcl scripts/handoff/run_current.py
+	python3 scripts/handoff/run_current.py $(SLICE_SIGNOFF_RUN)/report.json $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	$(SLICE_VIEW_ENV) FLOW_INPUT=final VIEW_DIR=$(SLICE_SIGNOFF_VIEWS) VIEW_SPEF=$< VIEW_CORNER=$* \
+	  $(PNR_RUN) -log $(SLICE_SIGNOFF_VIEWS)/$*.log flow/msb_slice/abstract.tcl
+	grep -q 'cell *( *"\?msb_slice"\? *)' $@
+
 # =============================================================================
 # Top layout
 # =============================================================================

@@ -71,16 +71,13 @@ load_ff   = 5
 # =============================================================================
 # Committed views
 # =============================================================================
-# The slice views that the top reads are copied into views/ from make
-# slice-views. The pin table is written again from the routed DEF by make
-# pin-tables.
+# The slice's LEF abstract that the top reads is copied into views/ from
+# make slice-views. Its timing views are written from this run's
+# parasitics, so the top's configuration holds them. The pin table is
+# written again from the routed DEF by make pin-tables.
 [[rebuilt]]
 committed = "views/msb_slice/msb_slice.lef"
 built     = "build/flow/msb_slice_views/msb_slice.lef"
-
-[[rebuilt]]
-committed = "views/msb_slice/msb_slice_*.lib"
-built     = "build/flow/msb_slice_views/msb_slice_*.lib"
 
 [[rebuilt]]
 committed = "flow/msb_slice/pins.csv"

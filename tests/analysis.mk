@@ -10,7 +10,7 @@ ANALYSIS_TIMER  = taskset -c $(ANALYSIS_CPUS) $(STA) -no_init -no_splash -exit -
 PATHS_RECORD   := runs/worst_paths.txt
 
 SLICE_LIBERTY   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-TOP_LIBERTY     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_VIEWS)/msb_slice_$(1).lib
+TOP_LIBERTY     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_SIGNOFF_VIEWS)/msb_slice_$(1).lib
 
 # $(call paths_run,LEVEL,NETLIST,LIBERTY,MODE,CORNER)
 paths_run = PATHS_PLATFORM=$(PLATFORM_DIR) PATHS_CORNER=$(5) PATHS_LIBERTY="$(3)" PATHS_NETLIST=$(2) \

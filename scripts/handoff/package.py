@@ -28,8 +28,8 @@ LEVELS = {
         "chains": 6,
         "macros": ["fakeram_256x64"],
         "lef": "flow/msb_slice_views/msb_slice.lef",
-        "libs": "flow/msb_slice_views/msb_slice_CORNER.lib",
-        "view_writer": "views",
+        "libs": "flow/msb_slice_signoff_views/msb_slice_CORNER.lib",
+        "view_writer": "signoff_views",
         "view_check": False,
         "block_views": None,
         "block_netlists": [],
@@ -44,7 +44,7 @@ LEVELS = {
         "libs": "flow/tungsten_msb/views/tungsten_msb_CORNER.lib",
         "view_writer": "top_views",
         "view_check": True,
-        "block_views": "flow/msb_slice_views/msb_slice_CORNER.lib",
+        "block_views": "flow/msb_slice_signoff_views/msb_slice_CORNER.lib",
         "block_netlists": ["flow/msb_slice/final.v"],
         "clock_pins": "u_slice*/clk",
         "macro_pins": "*u_macro/clk",
@@ -54,6 +54,7 @@ LEVELS = {
 WRITERS = {
     "flow": "the layout flow (make slice-gds, make top-gds)",
     "views": "the slice views (make slice-views)",
+    "signoff_views": "the slice's sign-off views (make slice-signoff-views)",
     "top_views": "the top's views (make top-views)",
     "signoff": "the whole sign-off run of the level (make signoff)",
     "platform": "the platform copy (make platform)",
@@ -100,7 +101,7 @@ def inputs(level, build, signoff):
         if setting["libs"]:
             found[build / setting["libs"].replace("CORNER", corner)] = setting["view_writer"]
         if setting["block_views"]:
-            found[build / setting["block_views"].replace("CORNER", corner)] = "views"
+            found[build / setting["block_views"].replace("CORNER", corner)] = "signoff_views"
         for mode in MODES:
             found[run / "timing" / mode / corner / "sta.tsv"] = "signoff"
     for netlist in setting["block_netlists"]:
