@@ -161,7 +161,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.checked $(TOP_SCRIPTS)/stream.py $(SLICE_
 
 # Timing views of the routed top, one corner a session, from an SDC
 # without its driving cells. The views are written for the hand-off from
-# the parasitics of the top's sign-off, which the package also carries.
+# the parasitics of the top's sign-off, which the package also carries,
+# with the slice views that the top's sign-off reads.
 TOP_VIEW_SDC    = $(TOP_DIR)/views/tungsten_msb.views.sdc
 TOP_VIEW_FILES  = $(foreach corner,$(SLICE_CORNERS),$(TOP_DIR)/views/tungsten_msb_$(corner).lib)
 TOP_VIEW_SPEF   = $(SIGNOFF_OUT)/tungsten_msb/parasitics/$(1).spef
@@ -176,7 +177,8 @@ $(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_DIR)/final.checked
 
 $(TOP_DIR)/views/tungsten_msb_%.lib: $(TOP_DIR)/final.checked $(TOP_VIEW_SDC) $(TOP_SCRIPTS)/abstract.tcl FORCE
 	test -f $(call TOP_VIEW_SPEF,$*) || { echo "$(call TOP_VIEW_SPEF,$*) is missing: run the top's sign-off first"; exit 1; }
-	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(call TOP_VIEW_SPEF,$*) \
+	test -f $(SLICE_SIGNOFF_VIEWS)/msb_slice_$*.lib || { echo "the slice's sign-off view at $* is missing: make slice-signoff-views"; exit 1; }
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(call TOP_VIEW_SPEF,$*) VIEW_BLOCK_DIR=$(SLICE_SIGNOFF_VIEWS) \
 	  $(PNR_RUN) -log $(TOP_DIR)/views/$*.log $(TOP_SCRIPTS)/abstract.tcl
 	grep -q 'cell *( *"\?tungsten_msb"\? *)' $@
 

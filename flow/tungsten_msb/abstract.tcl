@@ -5,6 +5,9 @@ set platform $::env(FLOW_PLATFORM)
 set out      $::env(FLOW_OUT)
 set views    $::env(FLOW_VIEWS)
 set corner   $::env(VIEW_CORNER)
+# The slices' timing views are those with which the top is signed off,
+# written from the slice's sign-off parasitics; the LEF is the flow's
+set block_views $::env(VIEW_BLOCK_DIR)
 
 source [file dirname [info script]]/settings.tcl
 
@@ -27,7 +30,7 @@ foreach vt $vt_flavors {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $platform/lib/NLDM/$macro_master.lib
-read_liberty $views/${slice_master}_${corner}.lib
+read_liberty $block_views/${slice_master}_${corner}.lib
 
 read_db $out/final.odb
 
