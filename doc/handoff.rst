@@ -467,7 +467,7 @@ checked inside by its own run. What the checks left out is listed below.
 ===================  ==================================================
 Check                Not checked
 ===================  ==================================================
-DRC                  The 77 slice windows and 856 top windows that no
+DRC                  The 55 slice windows and 172 top windows that no
                      draw checked, and the inside of the macros, which
                      have no layout
 LVS                  Devices, and the inside of the macros

@@ -67,42 +67,50 @@ cluster derates its own cells.
 3 Views of the Slice
 ====================
 
-The slice's views are those with which the top was signed off. They were
-written from the layout flow's extraction of run R9. On that extraction
-they read within 1.1 ps of the routed slice. On the sign-off's parasitics
-the outputs read up to 5.3 ps more optimistic in hold, so the slice fails
-the check, as listed below in ps.
+The slice's views were first written from the layout flow's extraction of
+run R9. On that extraction they read within 1.1 ps of the routed slice,
+but on the slice's sign-off parasitics the outputs read up to 5.3 ps more
+optimistic in hold (``wr0_credit`` at SS, with 157.8 ps of slack), over
+the limit. The flow's extraction and the sign-off's differ on the
+slice's output nets, as they did on the top's input nets.
+
+The views are now written twice. The top's layout is built with views
+from the flow's extraction, which exist before the slice is signed off.
+After the slice's whole sign-off run, ``make slice-signoff-views`` writes
+the Liberty views again, one corner a session, from the parasitics that
+the run extracted at that corner. It first requires the run to have
+passed whole on the routed slice as it is now
+(``scripts/handoff/run_current.py``, which fails on a stale or partial
+run, cases ``stale_run`` and ``partial_run``). These views are the ones
+that the top's sign-off reads, that are committed under ``views/`` and
+held by the top's ``[[rebuilt]]`` entry, that the top's own views and the
+flat timing's comparison take, and that the package carries. The LEF
+abstract does not depend on the parasitics and stays the flow's.
+
+``make view-check-slice`` on the views of commit b2958fe gave the result
+listed below, in ps, as the view's slack less the layout's.
 
 ======  ======  ======  ========================  ============
 Corner  Check   Buses   Most optimistic           Most
                                                   pessimistic
 ======  ======  ======  ========================  ============
-SS      setup   33      +0.9 (``wr2_bank``)        -8.4
-SS      hold    33      +5.3 (``wr0_credit``)      -6.9
-TT      setup   33      +0.6 (``wr2_bank``)        -4.7
-TT      hold    33      +3.4 (``wr0_credit``)      -4.2
-FF      setup   33      +0.5 (``scan_in``)         -3.2
-FF      hold    33      +2.3 (``wr0_credit``)      -3.2
+SS      setup   34      +1.2 (``wr2_bank``)        -1.9
+SS      hold    34      +1.1 (``wr3_credit``)      -6.9
+TT      setup   34      +1.1 (``wr3_slot``)        -1.5
+TT      hold    34      +1.1 (``wr3_credit``)      -4.7
+FF      setup   34      +1.0 (``wr3_slot``)        -1.2
+FF      hold    34      +1.0 (``wr2_credit``)      -3.7
 ======  ======  ======  ========================  ============
 
 .. code-block:: text
 
-   view check: SS wr0_credit hold: view 163.1 ps against routed 157.8 ps, +5.3 ps optimistic
-   view check: FAIL, 1 differences, see build/view_check/msb_slice/report.tsv
+   view check: PASS, 204 checks of budgeted port groups of msb_slice at 3 corners,
+   the view at most +1.2 ps more optimistic than the layout, limit 5 ps
 
-The bus that fails has 157.8 ps of hold slack. To see what the difference
-costs the top, the slice's views were written again from the sign-off's
-parasitics into a scratch folder, and the routed top of run T18 was timed
-with them and with the views in use, with the static timer alone. The
-worst hold into a slice pin at FF fell from +11.7 to +10.7 ps
-(``u_slice1/scan_in[3]``), and at SS from +52.6 to +51.7 ps. The top's
-worst setup (+68.2 ps at SS) and hold (+8.2 ps at FF) lie inside the top
-and did not move.
-
-The fix is to write the slice's views from the slice's sign-off, which
-moves that sign-off ahead of the top's layout. The top would then be laid
-out, signed off and sampled by the DRC draws again, which was not done.
-The miss stands in ``signoff/pending``.
+The top's views were written again with these slice views inside
+(commit e34fc40), and the top's check gave the figures of section 2
+unchanged, at most +2.5 ps. The top's sign-off with them is recorded in
+section 5.
 
 4 Stand-alone SDC
 =================

@@ -12,9 +12,15 @@ FLAT_THREADS       ?= 4
 # The routed top is taken once it exists, else the placed one
 FLAT_STAGE         ?= $(if $(wildcard $(TOP_DIR)/final.v),final,placed)
 FLAT_NETLIST        = $(if $(filter final,$(FLAT_STAGE)),$(TOP_DIR)/final.v,$(TOP_DIR)/6_detail_place.v)
-FLAT_TOP_SPEF      ?= $(TOP_DIR)/views/tungsten_msb_slow.spef $(TOP_DIR)/views/tungsten_msb_fast.spef
+# The routed levels are read with the parasitics that their own sign-off
+# runs extracted, at SS and FF; the placed top with the flow's extraction
+# of the routed slice
+FLAT_RUNS          ?= $(BUILD)/signoff
+FLAT_TOP_SPEF      ?= $(FLAT_RUNS)/tungsten_msb/parasitics/SS.spef $(FLAT_RUNS)/tungsten_msb/parasitics/FF.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
-FLAT_SLICE_SPEF    ?= $(SLICE_DIR)/views/msb_slice_slow.spef $(SLICE_DIR)/views/msb_slice_fast.spef
+FLAT_SLICE_SPEF    ?= $(if $(filter final,$(FLAT_STAGE)), \
+                        $(FLAT_RUNS)/msb_slice/parasitics/SS.spef $(FLAT_RUNS)/msb_slice/parasitics/FF.spef, \
+                        $(SLICE_DIR)/views/msb_slice_slow.spef $(SLICE_DIR)/views/msb_slice_fast.spef)
 FLAT_FUNC_SDC      := constraints/tungsten_msb.func.sdc
 FLAT_SHIFT_SDC     := constraints/tungsten_msb.shift.sdc
 FLAT_SIGNOFF       ?= $(BUILD)/signoff/msb_slice/report.json
