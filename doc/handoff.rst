@@ -14,7 +14,9 @@ four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
 and slice run R9, built from the flow of commit e3feef6, which later
 commits leave unchanged, and are released as release 1.0, commit cf14afc.
-Every figure below names the run that made it.
+From commit b2958fe on, the top is signed off with slice views written
+from the slice's sign-off parasitics, and the package carries those views
+(section 1.1). Every figure below names the run that made it.
 Figures that rest on the typical-only SRAM views are estimates (section
 6).
 
@@ -57,9 +59,15 @@ the port budgets (section 2.3). The package step replaces each call by the
 register found on the routed layout, reads the copy back and requires the
 same constraints.
 
-The slice's views are those with which the top was signed off. The top's
-views are written for the package from the parasitics of the top's
-sign-off, one corner a session. The package step then times each of them
+The slice's views are those with which the top was signed off. They are
+written after the slice's whole sign-off run, one corner a session, from
+the parasitics that the run extracted (``make slice-signoff-views``), and
+they read at most 1.2 ps more optimistic than the routed slice on those
+parasitics. The top's layout was built with views of the same slice
+written from the layout flow's extraction, which exist before the slice is
+signed off. The top's views are written for the package from the
+parasitics of the top's sign-off, one corner a session, with the slice's
+sign-off views inside. The package step then times each of them
 in a wrapper of the top's ports and compares every port bus with the
 routed top on the same parasitics. A view may not read more than 5 ps
 more optimistic, and none read more than 2.5 ps. The views carry no
@@ -74,11 +82,6 @@ Layouts.
 
 The package has the following limits:
 
-* The slice's views were written from the layout flow's extraction. On
-  the slice's sign-off parasitics their outputs read up to 5.3 ps more
-  optimistic in hold (``wr0_credit`` at SS, with 157.8 ps of slack), which
-  moved the top's worst hold into a slice pin by 1.0 ps (Timing Views
-  Against the Routed Layouts, section 3).
 * The three SPEF files of a level are identical apart from their date,
   since ASAP7 has one set of RC rules for every corner.
 * The stand-alone SDC of each mode names one reference register for each
@@ -162,17 +165,18 @@ against a limit of 47.6 ps (top sign-off, run T18).
 The slices stay on the top's clock tree as sinks. Their Liberty views
 carry the insertion delay of the routed slice as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the top's tree balances each slice clock
-pin to the maximum. The figures of run T18, from the clock summary of the
-package, are summarized below.
+pin to the maximum. The figures of run T18 with the slice's sign-off
+views of commit b2958fe, from the clock summary of the package, are
+summarized below.
 
 ======  ==================  ==================  ==========================
 Corner  View latency (ps)   Slice mean (ps)     Slice pin plus view
                                                 maximum, less the top's
                                                 mean (ps)
 ======  ==================  ==================  ==========================
-SS      144 to 229          212.0               +14.6 to +20.0
-TT      105 to 176          157.6               +17.0 to +22.1
-FF      82 to 147           127.7               +19.0 to +24.1
+SS      145 to 228          212.0               +13.4 to +18.8
+TT      106 to 176          157.6               +17.1 to +22.2
+FF      82 to 147           127.7               +19.5 to +24.6
 ======  ==================  ==================  ==========================
 
 The slice mean is the mean arrival over the slice's own 4,770 registers in

@@ -76,3 +76,68 @@ whole runs in the working tree, and the README names the commit of each.
 The call did not build the hand-off package, which came later. The
 release record repeats ``make signoff`` from a clean checkout of the
 release commit, with the package and its manifest.
+
+5 Commit b2958fe
+================
+
+5.1 Run
+-------
+
+Commit b2958fe moved the top's sign-off to slice views written from the
+slice's sign-off parasitics (``make slice-signoff-views``, run between the
+two sign-off runs). ``make -j2 signoff SIGNOFF_ARGS=--record`` was run
+once on a fresh clone of that commit, with ``build/`` linked to an empty
+folder under ``/var/cache``. It rebuilt the platform copy and both levels
+to GDS, ran the slice's whole sign-off, wrote the slice's sign-off views,
+ran the top's whole sign-off, the project's own checks, the pin checks and
+``make handoff``, and compared the package's manifest with the committed
+one. The call took 1 h 35 min 50 s of wall time, and its largest process
+held 17.1 GB. It ended with exit status 2, on the manifest comparison
+alone, as listed below.
+
+=============================  ==========================================
+Step                           Result
+=============================  ==========================================
+Feed points of the top         equal to the committed ones
+Pin tables                     751 slice pins, 1,344 top pins
+``msb_slice`` sign-off         SIGNOFF PASS, 28 checks
+Slice sign-off views           written, equal to the committed views
+``tungsten_msb`` sign-off      SIGNOFF PASS, 29 checks, setup +73.0 ps,
+                               hold +8.2 ps
+Scan shift                     6 slice chains and 37 top chains pass,
+                               8 flops without scan
+Four-state reset               slice and top, RTL and netlist, pass
+Idle power                     2.4% of full-load cell power
+Flat timing                    pass
+Vt mix                         pass
+Release latency                5 cycles over 773 beats
+Withdrawn shape                absent from 171 netlists and layouts and
+                               194 platform files
+Pin checks                     both levels match their pin tables
+``make handoff``               both levels packaged
+Manifest                       7 of 111 files differ from the committed
+                               manifest
+=============================  ==========================================
+
+``lock`` printed N/A in both sign-off runs, as the locked limits are not
+reachable from the clone, and ``record`` printed N/A, as in section 2.
+
+5.2 Comparison With the Working Tree
+------------------------------------
+
+Both layouts came out equal, DEF and GDS, to those of slice run R9 and
+top run T18. The slice's sign-off figures equal its recorded ones. The
+top's setup slack rose from +68.2 ps to +73.0 ps on its worst path, from
+``u_slice3/wr0_credit`` to the enable of the crossbar's clock gate, which
+the slice's sign-off view times faster than the view from the flow's
+extraction did. The top's hold slack (+8.2 ps) is unchanged, and its
+power fell from 212.023 mW to 212.018 mW. Flat timing ran with the flow's
+extraction, as it did at that commit, and gave the figures recorded
+before, +53.8 ps of setup at SS and +8.6 ps of hold at FF.
+
+The seven files that differ from the committed manifest are the three
+slice views, now written from the slice's sign-off parasitics, the copies
+of ``runs/signoff.csv`` in both folders with the top's new figures, the
+top's clock summary, which reads the slice views' latency, and the top's
+view check table. The manifest was then written again from the package of
+the working tree and committed (Hand-off Notes, section 1.1).

@@ -17,18 +17,20 @@ ran from the shader input ``wr2_index[1]`` to
 sign-off reported the same path as its own worst. The two reports are
 compared below, in ps.
 
-===============================  ==================  ==================
-Item                             Top sign-off        Flat
-===============================  ==================  ==================
-Reference register of the        ``u_slot_allocator  ``u_slice3/u_bank2
-port budgets                     .slot_prim_address  .u_queue.entry_data
-                                 [181]``             [4][74]``
-Clock arrival at the reference   339.2               320.6
-Data arrival at the D pin        418.8               400.6
-Clock arrival at the capture     389.4               386.7
-Uncertainty and library hold     8.0 + 5.6           8.0 + 5.7
-Slack                            +15.8               +0.3
-===============================  ==================  ==================
+==============================  ==========================  =========================
+Item                            Top sign-off                Flat
+==============================  ==========================  =========================
+Reference register              ``slot_prim_address[181]``  ``entry_data[4][74]``
+Clock arrival at the reference  339.2                       320.6
+Data arrival at the D pin       418.8                       400.6
+Clock arrival at the capture    389.4                       386.7
+Uncertainty and library hold    8.0 + 5.6                   8.0 + 5.7
+Slack                           +15.8                       +0.3
+==============================  ==========================  =========================
+
+The reference register of the port budgets was one of the slot
+allocator's in the top's sign-off, and one of the queue of bank 2 in
+slice 3 in flat timing.
 
 The shader inputs have a minimum input delay of 0, counted from the mean
 clock arrival at the registers. The top's sign-off reads each slice as a
@@ -85,7 +87,8 @@ from ``u_slice3/u_input0.credit_q`` out of the slice to the enable of the
 crossbar's clock gate, at +35.1 ps flat. The top's sign-off times the same
 path through the slice's SS view at +61.0 ps, so the view reads this
 output about 26 ps faster than the slice's netlist does. The flat margin
-stays positive, and the cause has not been traced.
+stays positive. Section 6 gives the cause, the flow's extraction that
+flat timing then read.
 
 5 Layouts of Runs R9 and T18
 ============================
@@ -115,3 +118,35 @@ mode and corner because each level keeps its own hold margin and the port
 budgets count from the registers that the top's sign-off uses. The
 four sessions took 355 s at one thread each.
 
+
+6 Sign-off Parasitics
+=====================
+
+Flat timing read the layout flow's extraction of both levels until commit
+3a3adf8. It now reads the parasitics that each level's whole sign-off run
+extracted, at SS and FF, and the top's sign-off now reads slice views
+written from the slice's sign-off parasitics (Timing Views Against the
+Routed Layouts, section 3). ``make flat-timing`` was run on the layouts of
+runs R9 and T18 with the sign-off runs of the clean checkout of commit
+b2958fe (Sign-off From a Clean Checkout, section 5). The worst slack in ps
+is listed below.
+
+=====  ======  =====  =======  ===========  ===========  ========  ========
+Mode   Corner  Check  Flat     Inside top   Inside       Across a  Top
+                                            slices       boundary  sign-off
+=====  ======  =====  =======  ===========  ===========  ========  ========
+func   SS      setup  +74.1    +74.1        +280.7       +74.6     +73.0
+func   SS      hold   +19.5    +19.5        +21.7        +53.2
+func   FF      setup  +239.4   +239.4       +501.1       +312.1
+func   FF      hold   +8.2     +8.2         +8.4         +11.4     +8.2
+shift  SS      hold   +19.5    +19.5        +21.7        +53.2
+shift  FF      hold   +8.2     +8.2         +8.4         +11.4
+=====  ======  =====  =======  ===========  ===========  ========  ========
+
+The crossbar gate path of section 4 now reads +74.6 ps flat and +73.0 ps
+in the top's sign-off, and the top's worst setup and hold lie within
+1.1 ps of flat timing. The gap of section 4 came from the parasitics:
+on the same layouts and reference registers the path read +53.8 ps with
+the flow's extraction of both levels and +74.6 ps with the sign-off's.
+How the difference divides between the slice's nets and the top's was
+not measured. The four sessions took 143 to 156 s at one thread each.

@@ -29,8 +29,8 @@ tungsten_msb,exceptions,18
 tungsten_msb,hold_slack_ns,0.008231
 tungsten_msb,max_delays_ns,10.952
 tungsten_msb,period_ns,0.952
-tungsten_msb,power_mw,212.023
-tungsten_msb,setup_slack_ns,0.068173
+tungsten_msb,power_mw,212.018
+tungsten_msb,setup_slack_ns,0.07304
 tungsten_msb,synth_cells,30883
 tungsten_msb,timed_endpoints,53396
 tungsten_msb,wire_length_um,858684

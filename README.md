@@ -25,10 +25,14 @@ the RTL, the constraints and the layouts unchanged. They add run records,
 documents, the proof that closes mutant 22, a macro table in the hand-off
 clock summary, the same-cycle pop in the reference model's queue room,
 the top's timing views in the hand-off package with their check, stuck-at
-fault grading and scan patterns, further DRC draws, and the dense supply
-grid as a signed-off variant of the top (run T19). Those figures were
-measured on the trees of commits 3ab1c47 to 73c6524, on the unchanged
-layouts R9 and T18 and the new run T19.
+fault grading and scan patterns, further DRC draws, the dense supply
+grid as a signed-off variant of the top (run T19), and, from commit
+b2958fe, the top's sign-off with slice views written from the slice's
+sign-off parasitics, which raised the top's setup slack from +68.2 ps to
++73.0 ps, and flat timing on the sign-off parasitics of both levels. Those
+figures were measured on the trees of commits 3ab1c47 to 3a3adf8 and
+later, as each record states, on the unchanged layouts R9 and T18 and the
+new run T19.
 
 ## Targets and results
 
@@ -37,16 +41,20 @@ results. The RTL is frozen at commit 5cccfae (`runs/rtl_freeze.rst`). The
 layouts are slice run R9 and top run T18 (`runs/runs.csv`), built from the
 flow of commit e3feef6, which later commits leave unchanged. A clean
 checkout rebuilds both exactly. Sign-off figures come from the whole
-`signoff run` of each level with `--record` in the working tree
-(`runs/msb_slice_signoff.txt`, `runs/tungsten_msb_signoff.txt`, figures
-in `runs/signoff.csv`), and the release runs on commit cf14afc gave the
-same figures. Figures that rest on the typical-only SRAM views are estimates.
+`signoff run` of each level with `--record` in the working tree on the
+tree of commit b2958fe (`runs/msb_slice_signoff.txt`,
+`runs/tungsten_msb_signoff.txt`, figures in `runs/signoff.csv`), and
+`make signoff` on a clean checkout of that commit gave the same figures
+(`runs/clean_signoff.rst`, section 5). The release runs on commit cf14afc
+gave the same figures but the top's setup slack, +68.2 ps with the slice
+views of that commit. Figures that rest on the typical-only SRAM views
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock `clk`, slice, setup and hold | 952 ps, slack >= 0 | +209.0 ps setup, +6.6 ps hold (estimate) | slice sign-off, R9 |
-| Clock `clk`, top, setup and hold | 952 ps, slack >= 0 | +68.2 ps setup, +8.2 ps hold (estimate) | top sign-off, T18 |
-| Flat timing across both levels | slack >= 0 | +53.8 ps setup (SS), +8.6 ps hold (FF) | `make flat-timing` on R9 and T18 |
+| Clock `clk`, top, setup and hold | 952 ps, slack >= 0 | +73.0 ps setup, +8.2 ps hold (estimate) | top sign-off, T18, slice sign-off views |
+| Flat timing across both levels | slack >= 0 | +74.1 ps setup (SS), +8.2 ps hold (FF) | `make flat-timing` on R9 and T18, sign-off parasitics |
 | Placed timing, both levels | WNS >= -48 ps | 0 (+68.7 ps slice, +72.9 ps top) | runs P11 and T2 |
 | Sustained meshlet rate | <= 210 cycles | 195 cycles (model: 193) | top sign-off bench, `test=workload` |
 | Release latency | <= 7 cycles | 5 cycles on every uncontended beat | `make latency`, RTL assertion |
@@ -87,9 +95,20 @@ Closed, with the record of each:
 - Sign-off at both levels on the locked limits, die-area goals judged:
   slice run R9, SIGNOFF PASS with 29 checks (`runs/msb_slice_signoff.txt`);
   top run T18, SIGNOFF PASS with 30 checks
-  (`runs/tungsten_msb_signoff.txt`). Both were whole runs with `--record`,
-  and their figures are in `runs/signoff.csv`.
-- `make signoff` in one call from a clean checkout, at commit 641b448:
+  (`runs/tungsten_msb_signoff.txt`). Both were whole runs with `--record`
+  on the tree of commit b2958fe, and their figures are in
+  `runs/signoff.csv`.
+- The slice views with which the top is signed off are written from the
+  slice's own sign-off parasitics (`make slice-signoff-views`, between the
+  two sign-off runs), and read at most 1.2 ps more optimistic than the
+  routed slice on those parasitics, against the view check's 5 ps. The
+  top's layout is still built with views from the flow's extraction
+  (`runs/view_check.rst`, section 3).
+- `make signoff` in one call from a clean checkout, at commit b2958fe:
+  both levels PASS, every own check and pin check passed, and the package
+  differed from the committed manifest only in the seven files that the
+  new views change, in 1 h 36 min (`runs/clean_signoff.rst`, section 5).
+  Earlier, at commit 641b448:
   both levels PASS and every own check passed, in 2 h 30 min
   (`runs/clean_signoff.rst`).
   Release 1.0 repeated it with `--release` on commit cf14afc
@@ -106,9 +125,10 @@ Closed, with the record of each:
   chains ordered by clock net after the tree cut the top's hold cells from
   3,916 to 2,900 and each slice's from 1,983 to 1,361.
 - Flat timing against the top's sign-off (`runs/flat_hold.rst`): flat
-  timing now counts the port budgets from the sign-off's reference
-  registers, and gives +8.6 ps of hold at FF and +53.8 ps of setup at SS
-  on R9 and T18.
+  timing counts the port budgets from the sign-off's reference registers
+  and reads the sign-off parasitics of both levels. On R9 and T18 it gives
+  +8.2 ps of hold at FF and +74.1 ps of setup at SS, within 1.1 ps of the
+  top's sign-off.
 - Vt mix of the routed netlists (`runs/vt_mix.txt`).
 - Supply pitch (`runs/supply_pitch.rst`): the block needs bumps at 40 um
   or finer. The dense grid, M8 and M9 straps at 5.4 um, is a variant of
@@ -151,14 +171,6 @@ Open:
   (26 draws, 88.0%), with no marker. The draws favour some windows, so
   further seeds add few in the slice and about 1% of the die a draw at the
   top (`runs/drc_coverage.rst`).
-- The slice's views, with which the top was signed off, were written
-  from the layout flow's extraction. On the slice's sign-off parasitics
-  their outputs read up to 5.3 ps more optimistic in hold (SS, 157.8 ps of
-  slack), over the view check's limit of 5 ps (`signoff/pending`). Timed
-  with views from the sign-off's parasitics, the top's worst hold into a
-  slice pin fell by 1.0 ps and its worst paths did not move. The fix
-  moves the slice's sign-off ahead of the top's layout, which was not
-  rebuilt (`runs/view_check.rst`).
 - Stuck-at patterns cover 87.11% of the block's testable faults, 46.88%
   without the faults credited to the chain test. The logic around the
   SRAMs (94,872 of 836,358 faults) needs a memory test, which the block
