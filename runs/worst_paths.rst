@@ -13,7 +13,10 @@ Runs R9 and T18: Worst Paths
 that run's parasitics and effective SDC, one mode and corner a session,
 and lists the five worst setup paths at SS and the five worst hold paths
 at SS and FF of each mode. The runs were the whole sign-off of slice run
-R9 and of top run T18 (``--record``). The lists are committed beside this
+R9 and of top run T18 (``--record``), the top's with the slice views
+written from the slice's sign-off parasitics (commit b2958fe). Those
+views time the worst path's slice output 4.8 ps faster than the views
+from the flow's extraction did, and its slack rose from +68.2 ps. The lists are committed beside this
 record as ``worst_paths.txt``. Skew is the capture clock's arrival less the
 launch clock's, with an input port launched at the arrival of the
 reference register of the port budgets. The worst slack of each group is
@@ -27,7 +30,7 @@ Level          Mode   Check  Corner      Slack     Skew   Depth  Wire
 ``msb_slice``  func   hold   FF          +6.6      +14.5  3      5%
 ``msb_slice``  shift  setup  SS          +5,733.0  -45.3  8      0%
 ``msb_slice``  shift  hold   FF          +6.6      +14.5  3      5%
-top            func   setup  SS          +68.2     +56.6  7      8%
+top            func   setup  SS          +73.0     +56.5  7      8%
 top            func   hold   SS          +19.5     +56.3  3      14%
 top            func   hold   FF          +8.2      +30.2  3      7%
 top            shift  setup  SS          +1,685.6  0.0    9      0%
@@ -53,7 +56,7 @@ sign-off is that padding (Hold Cells by Cause, section 2).
 
 Top setup. The worst path leaves ``u_slice3`` at its credit output and
 reaches the enable of the crossbar's clock gate. The slice's view gives
-395 ps from its clock pin to the output, its own clock tree included. The
+390 ps from its clock pin to the output, its own clock tree included. The
 credit then crosses from the east end of the slice row to the crossbar
 through three repair buffers (180 ps) and an OR tree of the slices'
 credits three cells deep (217 ps), and the gate's setup takes 48 ps. The
