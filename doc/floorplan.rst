@@ -322,7 +322,11 @@ The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics. The timing views of the slice are written one corner at a time
 from an SDC without ``set_driving_cell``. With several corners loaded, the
 fast view would take the slow clock-to-output, and a driver on the ports
-would be counted into every arc.
+would be counted into every arc. These views, from the flow's extraction,
+serve the top's layout. After the slice's whole sign-off run, the same
+views are written again from the parasitics that the run extracted, and
+the top's sign-off and the hand-off package take those (Hand-off Notes,
+section 1.1).
 
 11 Verification
 ===============

@@ -132,3 +132,28 @@ Slice, ``clk``    -1.3    +0.2    +0.7
 Each figure is the larger of the early and late differences. The
 stand-alone SDC therefore places every port budget within 1.3 ps of where
 sign-off places it.
+
+5 Top Signed Off With the Slice's Sign-off Views
+=================================================
+
+The top's whole sign-off was run with ``--record`` on the layout of run
+T18 with the slice views of section 3, on the tree of commit b2958fe,
+once in a clean checkout (Sign-off From a Clean Checkout, section 5) and
+once in the working tree. Both ended in SIGNOFF PASS with the same
+figures, listed below against the run with the views from the flow's
+extraction.
+
+=========================  ====================  ======================
+Figure                     Views from the        Views from the slice's
+                           flow's extraction     sign-off
+=========================  ====================  ======================
+Setup slack (SS)           +68.2 ps              +73.0 ps
+Hold slack (FF)            +8.2 ps               +8.2 ps
+Power                      212.023 mW            212.018 mW
+=========================  ====================  ======================
+
+The worst setup path is the same in both, from ``u_slice3/wr0_credit``
+to the enable of the crossbar's clock gate. The slice's sign-off view
+gives 389.9 ps from the slice's clock pin to that output, against 394.7 ps
+in the view from the flow's extraction. The worst hold path lies inside
+the top and did not move.

@@ -195,7 +195,8 @@ checks of both levels. Other targets:
 | `make model` | Murphi ordering models (needs the `rumur` package) and the reference model's depth study |
 | `make depth-rate` | Meshlet rate of the RTL at write queue depths 2 to 6 |
 | `make latency` | Release latency test, which probes the issue register |
-| `make slice-gds`, `make slice-views`, `make top-gds` | Slice to GDS, its views for the top, top to GDS |
+| `make slice-gds`, `make slice-views`, `make top-gds` | Slice to GDS, its views for the top's layout, top to GDS |
+| `make slice-signoff-views` | The slice's timing views from the parasitics of its whole sign-off run, which the top's sign-off and the package take |
 | `make top-power-config` | Feed points of the supply bumps, written into the top's sign-off configuration |
 | `make top-ir-pitch PITCHES="60 80"` | Static drop of the top with its bumps at other pitches |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the own checks, the hand-off package and its manifest |
