@@ -139,5 +139,75 @@ The seven files that differ from the committed manifest are the three
 slice views, now written from the slice's sign-off parasitics, the copies
 of ``runs/signoff.csv`` in both folders with the top's new figures, the
 top's clock summary, which reads the slice views' latency, and the top's
-view check table. The manifest was then written again from the package of
-the working tree and committed (Hand-off Notes, section 1.1).
+view check table. The committed manifest was not written again at that
+commit; section 6 records the run from which it was.
+
+6 Commit 6999e25, Release Bars
+==============================
+
+6.1 Run
+-------
+
+``make -j2 signoff SIGNOFF_ARGS=--release`` was run once on a fresh clone
+of commit 6999e25, with ``build/`` linked to an empty folder under
+``/var/cache`` and an empty ``HOME``. It rebuilt the platform copy and both
+levels to GDS, ran the release sign-off of the slice, wrote the slice's
+sign-off views, ran the release sign-off of the top, the project's own
+checks, the pin checks and ``make handoff``, and compared the package's
+manifest with the committed one. The call took 3 h 21 min 15 s of wall
+time beside no other run, and its largest process held 17.0 GB. It ended
+with exit status 2, on the manifest comparison alone.
+
+=============================  ==========================================
+Step                           Result
+=============================  ==========================================
+``msb_slice`` release          SIGNOFF PASS, 29 checks
+Slice sign-off views           written
+``tungsten_msb`` release       SIGNOFF PASS, 30 checks, setup +73.0 ps,
+                               hold +8.2 ps, power 212.02 mW
+Scan shift                     6 slice chains (4,770 flops) and 37 top
+                               chains (30,111 flops) pass, 8 flops
+                               without scan
+Four-state reset               slice and top, RTL and netlist, pass
+Idle power                     2.4% of full-load cell power
+Flat timing                    +74.1 ps setup at SS, +8.2 ps hold at FF
+Vt mix                         pass
+Release latency                5 cycles over 773 beats
+Withdrawn shape                absent from 171 netlists and layouts and
+                               194 platform files
+Pin checks                     751 slice pins and 1,344 top pins match
+                               their pin tables
+``make handoff``               both levels packaged, 111 files
+Manifest                       24 of 111 files differ from the committed
+                               manifest
+=============================  ==========================================
+
+.. code-block:: text
+
+   SIGNOFF PASS msb_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS tungsten_msb: 30 passed; not applicable: lock, frozen, antenna, faults
+   figures: bench_meshlet_cycles=195 ... power_mw=212.02 period_ns=0.952
+     setup_slack_ns=0.07304 hold_slack_ns=0.008231 timed_endpoints=53396
+   manifest: 24 differences between runs/handoff_manifest.txt and build/handoff/manifest.txt
+
+``lock`` printed N/A in both release runs, as the locked limits are not
+reachable from the clone. Every other release bar passed with nothing
+open or pending.
+
+6.2 Comparison With the Working Tree
+------------------------------------
+
+The 24 files that differ are, in each level's folder, the run records
+changed since the manifest was last written (``clean_signoff.rst``,
+``flat_hold.rst``, both sign-off excerpts, ``signoff.csv``,
+``view_check.rst``, ``worst_paths.rst`` and ``worst_paths.txt``), the
+three slice views, written from the slice's sign-off parasitics, the
+top's three timing views and view check table, written with those slice
+views, and the top's clock summary, which reads their latency. The
+layouts, netlists, parasitics and constraints in the package are equal to
+the committed manifest's. The top's sign-off figures equal those recorded
+in ``runs/signoff.csv`` from the working tree.
+
+The manifest was then written from this clone's package, after the run
+records of this section were added to it, with ``make handoff`` and
+``make handoff-record``, and committed.

@@ -104,6 +104,15 @@ Closed, with the record of each:
   routed slice on those parasitics, against the view check's 5 ps. The
   top's layout is still built with views from the flow's extraction
   (`runs/view_check.rst`, section 3).
+- `make signoff SIGNOFF_ARGS=--release` in one call from a clean
+  checkout of commit 6999e25: both release sign-offs PASS with nothing
+  open (slice 29 checks, top 30, setup +73.0 ps, hold +8.2 ps), every own
+  check and pin check passed, in 3 h 21 min. The package's layouts,
+  netlists, parasitics and constraints equalled the committed manifest;
+  24 records and views changed since it was written differed, and the
+  manifest was then written from that package and committed
+  (`runs/clean_signoff.rst`, section 6). No release was tagged after
+  1.0.
 - `make signoff` in one call from a clean checkout, at commit b2958fe:
   both levels PASS, every own check and pin check passed, and the package
   differed from the committed manifest only in the seven files that the
