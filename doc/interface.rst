@@ -46,7 +46,7 @@ Port                      Dir    Width   Clock  Function
 ``pa_first``              out    1       clk    First beat of a meshlet
 ``pa_last``               out    1       clk    Last beat of a meshlet
 ``pa_tag``                out    7       clk    Tag of the meshlet
-``pa_header``             out    64      clk    Meshlet header, valid with ``pa_first``
+``pa_header``             out    64      clk    Meshlet header, on every beat
 ``apb_psel``              in     1       pclk   APB select
 ``apb_penable``           in     1       pclk   APB enable
 ``apb_pwrite``            in     1       pclk   APB write
@@ -93,7 +93,7 @@ A descriptor (kind 3) describes one workgroup. Its fields are placed in
 ==========  ==================  =============================================
 Bits        Field               Meaning
 ==========  ==================  =============================================
-63:0        HEADER              Meshlet header, sent on the first beat
+63:0        HEADER              Meshlet header, sent on every beat
 71:64       VERTEX_COUNT (VC)   Vertices, 0 to 128
 75:72       VERTEX_ATTRS (VA)   Attributes per vertex, 0 to 8
 83:76       PRIM_COUNT (PC)     Primitives, 0 to 128
@@ -192,8 +192,8 @@ Meshlets are released whole and in tag order, starting at tag 0 after
 written into the SRAM, and its beats follow each other in order. Once
 ``pa_valid`` is high it stays high, and every ``pa_*`` output holds its
 value, until the beat is accepted. ``pa_tag`` is valid on every beat.
-``pa_header`` is valid only on the first beat, and a word whose keep bit is
-0 has no defined value.
+``pa_header`` carries the meshlet's header on every beat of the meshlet,
+and a word whose keep bit is 0 has no defined value.
 
 A workgroup with TOTAL = 0, including one whose descriptor was oversized,
 is released as a single beat with ``pa_first`` and ``pa_last`` high,

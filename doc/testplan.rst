@@ -213,7 +213,7 @@ design to.
      - Rule
    * - Every accepted beat matches the oldest allocated workgroup in tag
        order from 0: ``pa_tag``, ``pa_first``, ``pa_last``, ``pa_keep``,
-       ``pa_header`` on the first beat and every kept word.
+       ``pa_header`` and every kept word.
      - Field, beat number, workgroup shape, expected and seen values
      - 3.3, 4
    * - No kept word is released before its write, and no first beat comes
@@ -464,8 +464,9 @@ Each check was shown to fail on a bad input. Each patch in
 every copy of its module. ``make internal-cases`` builds the internal bench
 with one patch at a time, leaves out the RTL's own assertions as the
 sign-off command's mutant runs do, and requires the run named to fail with
-the message given. The last case runs the sign-off bench alone, for its
-port check in bank saturation. The cases are listed below.
+the message given. The last two cases run the sign-off bench alone, for its
+port check in bank saturation and its header check on every beat. The
+cases are listed below.
 
 =========================  ==========================  ============  ==========================
 Case                       Change                      Run           Failure
@@ -485,6 +486,8 @@ Case                       Change                      Run           Failure
                            grant
 ``arbiter_fixed_order``,   As above, sign-off bench    ``slots``     Port stalled more than 8
 sign-off bench                                                       cycles
+``header_every_beat``,     Return header loaded on     ``workload``  Header of a later beat
+sign-off bench             every beat                                differs
 =========================  ==========================  ============  ==========================
 
 5.3 Proofs
@@ -643,8 +646,8 @@ run named, and the point should then be settled in the specification.
        which the beat is seen valid (section 4 of this plan).
      - bound
    * - Which ``pa_*`` bits must hold while a beat waits
-     - All of them, including words whose keep bit is 0 and
-       ``pa_header`` on later beats, as section 4 says every output holds.
+     - All of them, including words whose keep bit is 0, as section 4
+       says every output holds.
      - every run
    * - A descriptor already presented when ``apb_launch_enable`` falls
      - It stays presented until taken. Only new descriptors are held
@@ -793,10 +796,10 @@ results are listed below. No coverage exclusion is needed.
 ================  ====  ========  ========  =====  ========  ========
 Level             Draw  All       Control   Lines  Branches  Run time
 ================  ====  ========  ========  =====  ========  ========
-``tungsten_msb``  1     27 of 30  19 of 20  100%   100%      751 s
-``tungsten_msb``  2     30 of 30  19 of 20  100%   100%      719 s
-``msb_slice``     1     30 of 30  17 of 20  100%   100%      312 s
-``msb_slice``     2     30 of 30  17 of 20  100%   100%      341 s
+``tungsten_msb``  1     27 of 30  20 of 20  100%   100%      518 s
+``tungsten_msb``  2     30 of 30  19 of 20  100%   100%      589 s
+``msb_slice``     1     30 of 30  17 of 20  100%   100%      181 s
+``msb_slice``     2     30 of 30  17 of 20  100%   100%      239 s
 ================  ====  ========  ========  =====  ========  ========
 
 The twelve bench runs together took 3.3 to 3.5 seconds of simulation in
@@ -805,6 +808,7 @@ equivalent or set aside are not counted above. Random attribute words, the
 slot sweep and the back-to-back descriptors of ``test=zero`` catch
 mutants 21, 23 and 27 of the top's draw 1, mutant 102 of its draw 2, and
 mutants 4 and 27 of the slice's draw 1, which earlier revisions missed.
+The header check on every beat catches mutant 102 of the top's draw 1.
 
 The mutants that survived the earlier runs, and those that still survive
 in the sign-off command's check, are listed below for each level and
@@ -842,9 +846,11 @@ The top level, draw 1, is listed below.
        function mode (section 5.3).
    * - 102
      - Return header loaded on every beat
-     - survives
-     - Interface Specification, section 4: ``pa_header`` is defined only
-       on the first beat.
+     - caught, ``test=violations``
+     - Header check of every beat. Interface Specification, section 4,
+       defines ``pa_header`` on every beat of a meshlet, which the design
+       already gave, and the testbench checks it there (case
+       ``header_every_beat``).
 
 The top level, draw 2, is listed below.
 

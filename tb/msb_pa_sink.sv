@@ -150,9 +150,9 @@ module msb_pa_sink
     if (pa_keep !== keep)
       fail($sformatf("beat %0d of %s has pa_keep %b, expected %b",
                      beat_index, group.describe(), pa_keep, keep));
-    if (first && pa_header !== group.header)
-      fail($sformatf("first beat of %s has header %h, expected %h",
-                     group.describe(), pa_header, group.header));
+    if (pa_header !== group.header)
+      fail($sformatf("beat %0d of %s has header %h, expected %h",
+                     beat_index, group.describe(), pa_header, group.header));
 
     for (int i = 0; i < 4; i++) begin
       int offset = 4 * beat_index + i;

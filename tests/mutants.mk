@@ -64,6 +64,7 @@ internal-cases:
 	@$(call mutant_expect_failure,$(call mutant_case,queue_full_stuck,tb/internal/internal.f,+test=workload,queue_full_stuck),queue_full_stuck,no grant to bank [0-3] with [0-5] of 6 entries in use)
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/internal/internal.f,+test=slots,arbiter_fixed_order),arbiter_fixed_order,input [0-3] waited for 4 grants of bank [0-3] to other inputs)
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/bench.f,+test=slots,arbiter_fixed_order_ports),arbiter_fixed_order_ports,port [0-3] stalled [0-9]+ cycles in a row)
+	@$(call mutant_expect_failure,$(call mutant_case,header_every_beat,tb/bench.f,+test=workload,header_every_beat),header_every_beat,beat [0-9]+ of tag [0-9]+ .* has header [0-9a-f]+, expected)
 
 # =============================================================================
 # Proofs

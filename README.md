@@ -73,7 +73,7 @@ are estimates.
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF | `make check-shape` |
 | Stuck-at test coverage, whole block | no target | 87.11% (46.88% without the chain test) | `make fault-grade-top` on R9 and T18 |
 | Line and branch coverage | >= 90% | 100% and 100%, both levels | sign-off coverage check |
-| Mutants caught, draws 1 and 2 | 26 of 30, 14 of 20 control | top 27 and 30 of 30, 19 of 20; slice 30 of 30, 17 of 20 | Test Plan, section 9 |
+| Mutants caught, draws 1 and 2 | 26 of 30, 14 of 20 control | top 27 and 30 of 30, 20 and 19 of 20; slice 30 of 30, 17 of 20 | Test Plan, section 9 |
 | Cells, slice, buffers and ties aside (planned 44,000) | 1.5 x planned | 10,860 | slice sign-off, size check |
 | Cells, top's own, buffers and ties aside (planned 28,000) | 1.5 x planned | 30,868 | top sign-off, size check |
 
@@ -166,8 +166,8 @@ Closed, with the record of each:
 Open:
 
 - The mutants that the internal bench or a proof answers still count as
-  survivors in the sign-off command's check (top 10, 19, 22 and 102,
-  slice 93, 94 and 102 in draw 1), since the sign-off bench sees only the
+  survivors in the sign-off command's check (top 10, 19 and 22, slice 93,
+  94 and 102 in draw 1), since the sign-off bench sees only the
   ports and the command's own proof gives up after about a minute. The
   proof of mutant 22 holds with `scan_en` low only.
 - The SRAM macros have typical timing views only, so every slack on a
