@@ -696,7 +696,7 @@ both before a change lands.
 The internal bench, its bad-input cases and the proofs of section 5 have
 make targets of their own, which ``make ci`` does not run. The times are
 those of runs on two or three CPUs of the project's machine while other
-runs shared it. The proofs took 5.5 min and all four targets 18 min in
+runs shared it. The proofs took 6.4 min and all four targets 18 min in
 the last ``make survivors``.
 
 ========================  ===================================================  ==========
@@ -704,7 +704,7 @@ Target                    What it does                                         T
 ========================  ===================================================  ==========
 ``make internal-bench``   Builds the internal bench and makes the twelve runs  1.5 min
 ``make internal-cases``   Builds and runs the bench on each case of 5.2        15 min
-``make proofs``           Runs the five proofs of section 5.3                  5.5 min
+``make proofs``           Runs the five proofs of section 5.3                  6.4 min
 ``make proof-cases``      Runs each harness on its wrong property              2 min
 ``make survivors``        The four targets above                               18 min
 ========================  ===================================================  ==========
