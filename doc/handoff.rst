@@ -13,10 +13,11 @@ Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
 and slice run R9, built from the flow of commit e3feef6, which later
-commits leave unchanged, and are released as release 1.0, commit cf14afc.
-From commit b2958fe on, the top is signed off with slice views written
-from the slice's sign-off parasitics, and the package carries those views
-(section 1.1). Every figure below names the run that made it.
+commits leave unchanged. They are released as release 1.1, commit
+8aac099, in which the top is signed off with slice views written from the
+slice's sign-off parasitics, and the package carries those views (section
+1.1). Release 1.0, commit cf14afc, holds the same layouts with slice views
+from the flow's extraction. Every figure below names the run that made it.
 Figures that rest on the typical-only SRAM views are estimates (section
 6).
 

@@ -13,26 +13,23 @@ macros, 34 macros in all.
 
 ## Release
 
-Release 1.0 is commit cf14afc, tagged `v1.0`. One call of
+Release 1.1 is commit 8aac099, tagged `v1.1`. One call of
 `make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit
 rebuilt both levels, ended the release sign-off of each in SIGNOFF PASS
-with nothing open (slice 30 checks, top 31), passed every own check and
-the pin checks, built the hand-off package with `make handoff` and found
-its manifest equal to the committed one, in 2 h 33 min
-(`runs/release_1.0.rst`).
-The figures below are those of the release layouts. Later commits leave
-the RTL, the constraints and the layouts unchanged. They add run records,
-documents, the proof that closes mutant 22, a macro table in the hand-off
-clock summary, the same-cycle pop in the reference model's queue room,
-the top's timing views in the hand-off package with their check, stuck-at
-fault grading and scan patterns, further DRC draws, the dense supply
-grid as a signed-off variant of the top (run T19), and, from commit
-b2958fe, the top's sign-off with slice views written from the slice's
-sign-off parasitics, which raised the top's setup slack from +68.2 ps to
-+73.0 ps, and flat timing on the sign-off parasitics of both levels. Those
-figures were measured on the trees of commits 3ab1c47 to 3a3adf8 and
-later, as each record states, on the unchanged layouts R9 and T18 and the
-new run T19.
+with nothing open and the locked limits checked (slice 30 checks, top 31),
+passed every own check and the pin checks, built the hand-off package
+and found its manifest equal to the committed one, 111 files, in
+1 h 57 min (`runs/release_1.1.rst`). The figures below are those of the
+release. Later commits add run records only.
+
+Release 1.0 (commit cf14afc, tag `v1.0`, `runs/release_1.0.rst`) holds
+the same RTL, constraints and layouts. Release 1.1 adds the top's
+sign-off with slice views written from the slice's sign-off parasitics,
+which raised the top's setup slack from +68.2 ps to +73.0 ps, the top's
+timing views in the hand-off package, the testbench's header check on
+every beat, and the records made since 1.0 (proofs, stuck-at fault
+grading, DRC draws, the dense supply grid study of run T19, flat timing
+on the sign-off parasitics).
 
 ## Targets and results
 
@@ -45,10 +42,9 @@ checkout rebuilds both exactly. Sign-off figures come from the whole
 tree of commit b2958fe (`runs/msb_slice_signoff.txt`,
 `runs/tungsten_msb_signoff.txt`, figures in `runs/signoff.csv`), and
 `make signoff` on a clean checkout of that commit gave the same figures
-(`runs/clean_signoff.rst`, section 5). The release runs on commit cf14afc
-gave the same figures but the top's setup slack, +68.2 ps with the slice
-views of that commit. Figures that rest on the typical-only SRAM views
-are estimates.
+(`runs/clean_signoff.rst`, section 5). The release runs on commit 8aac099
+gave the same figures (`runs/release_1.1.rst`). Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -111,8 +107,11 @@ Closed, with the record of each:
   netlists, parasitics and constraints equalled the committed manifest;
   24 records and views changed since it was written differed, and the
   manifest was then written from that package and committed
-  (`runs/clean_signoff.rst`, section 6). No release was tagged after
-  1.0.
+  (`runs/clean_signoff.rst`, section 6).
+- Release 1.1: `make signoff SIGNOFF_ARGS=--release` in one call from a
+  clean checkout of commit 8aac099, both release sign-offs PASS with the
+  locked limits checked, every own check and pin check passed, manifest
+  equal, 111 files, in 1 h 57 min (`runs/release_1.1.rst`).
 - `make signoff` in one call from a clean checkout, at commit b2958fe:
   both levels PASS, every own check and pin check passed, and the package
   differed from the committed manifest only in the seven files that the
