@@ -404,4 +404,17 @@ module msb_apb
 
   assert property (@(posedge pclk) disable iff (!pclk_rst_n) !(issue && outstanding));
 
+  // The holding register and its flag must not move between the pclk edge
+  // that first sees the acknowledge and the capture
+  a_holding_stable: assert property (@(posedge pclk) disable iff (!pclk_rst_n)
+    capture |-> $stable(holding_data_q) && $stable(holding_valid_q)
+                && $past($stable(holding_data_q)) && $past($stable(holding_valid_q)))
+    else $error("holding register changed between the acknowledge and the capture");
+
+  // The slot size in use is loaded only from a pclk value that has held for
+  // the two edges of a synchronizer
+  a_slot_size_settled: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    load_slot |-> $stable(slot_size_q) && $past($stable(slot_size_q)))
+    else $error("slot size loaded from a value that had not settled");
+
 endmodule
