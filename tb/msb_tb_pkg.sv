@@ -374,6 +374,13 @@ package msb_tb_pkg;
       return UNIT_WORDS * units_in_use;
     endfunction
 
+    // A count above its field maximum can never complete, so it is
+    // oversized whatever its TOTAL.
+    function bit oversized(workgroup group);
+      return group.total > slot_words() || group.vc > 128 || group.pc > 128
+             || group.va > 8 || group.pa > 8;
+    endfunction
+
     function bit in_window(int tag);
       return wrap_tag(tag - release_tag) < slots();
     endfunction
@@ -461,7 +468,7 @@ package msb_tb_pkg;
       if (group.tag != wrap_tag(release_tag + queue.size()))
         bench_fault($sformatf("descriptor for tag %0d allocated out of order (next %0d)",
                               group.tag, wrap_tag(release_tag + queue.size())));
-      group.oversize         = group.total > slot_words();
+      group.oversize         = oversized(group);
       group.descriptor_done  = 1;
       group.descriptor_port  = item.port;
       group.descriptor_cycle = cycle;

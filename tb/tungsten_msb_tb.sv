@@ -510,7 +510,7 @@ module tungsten_msb_tb;
   endfunction
 
   function automatic void mark_oversize(workgroup group, ref write_item items[$]);
-    bit oversize = group.total > model.slot_words();
+    bit oversize = model.oversized(group);
     foreach (items[i])
       items[i].expect_drop = oversize;
   endfunction
@@ -615,7 +615,7 @@ module tungsten_msb_tb;
 
   // Oversize workgroups send only a few of their words, all dropped.
   function automatic void send_random(workgroup group, int gap_percent);
-    int limit = group.total > model.slot_words() ? random_range(0, 12) : -1;
+    int limit = model.oversized(group) ? random_range(0, 12) : -1;
     send_scattered(group, random_range(0, PORTS - 1), gap_percent, limit);
   endfunction
 
