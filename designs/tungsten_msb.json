@@ -73,7 +73,8 @@
       "+test=zero",
       "+test=disable",
       "+test=bound",
-      "+test=idle"
+      "+test=idle",
+      "+test=oversize"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1796,6 +1796,87 @@ module tungsten_msb_tb;
   endtask
 
   // ==========================================================================
+  // Test: oversize
+  // ==========================================================================
+
+  // A count past its field maximum, the last three with TOTAL = 0
+  localparam int FIELD_LIMIT_SHAPES[7][4] = '{
+    '{  1, 9,   0, 0},
+    '{129, 1,   0, 0},
+    '{  0, 0, 129, 0},
+    '{  0, 0,   2, 9},
+    '{  0, 9,   0, 0},
+    '{129, 0,   0, 0},
+    '{  0, 0,   0, 9}
+  };
+
+  task automatic pulse_clk_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // The first writes that the field values would name, at most eight. Each
+  // is dropped, because the block keeps no count of an oversized workgroup.
+  function automatic void field_words(workgroup group, ref write_item items[$]);
+    for (int v = 0; v < group.vc && v < 128 && items.size() < 8; v++)
+      for (int a = 0; a < group.va && a < 8 && items.size() < 8; a++)
+        items.push_back(group.word_item(KIND_VERTEX, v, a));
+    for (int p = 0; p < group.pc && p < 128 && items.size() < 8; p++) begin
+      items.push_back(group.word_item(KIND_INDEX, p, 0));
+      for (int a = 0; a < group.pa && a < 8 && items.size() < 8; a++)
+        items.push_back(group.word_item(KIND_PRIMITIVE, p, a));
+    end
+    foreach (items[i])
+      items[i].expect_drop = 1;
+  endfunction
+
+  // Every shape after the first starts from a clk reset of its own, which
+  // gives its descriptor tag 0 and clears the counters.
+  task automatic field_limit_round(int vc, int va, int pc, int pa, bit reset_first);
+    workgroup  group;
+    write_item words[$];
+    int        waited = 0;
+
+    if (reset_first) begin
+      pulse_clk_reset(3);
+      repeat (6) @(posedge pclk);
+    end
+    group = model.new_group(vc, va, pc, pa);
+    u_launcher.push(0, group.descriptor_item());
+    field_words(group, words);
+    foreach (words[i])
+      u_launcher.push(0, words[i]);
+
+    while (group.retire_cycle < 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (group.retire_cycle < 0) begin
+      fail($sformatf("oversize: %s not released after %0d cycles", group.describe(), waited));
+      report_stuck();
+      return;
+    end
+    wait_drain(2000, $sformatf("oversize %s", group.describe()));
+
+    if (!group.oversize || group.beats() != 1)
+      bench_fault($sformatf("%s was not taken as oversize", group.describe()));
+    if (model.oversize_count != 1 || model.drop_count != words.size())
+      bench_fault($sformatf("model counted %0d oversize and %0d drops, planned 1 and %0d",
+                            model.oversize_count, model.drop_count, words.size()));
+    check_quiet(1);
+  endtask
+
+  task automatic test_oversize();
+    set_enable(1);
+    u_sink.set_ready(READY_ALWAYS);
+    foreach (FIELD_LIMIT_SHAPES[n])
+      field_limit_round(FIELD_LIMIT_SHAPES[n][0], FIELD_LIMIT_SHAPES[n][1],
+                        FIELD_LIMIT_SHAPES[n][2], FIELD_LIMIT_SHAPES[n][3], n > 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1823,7 +1904,7 @@ module tungsten_msb_tb;
 
     case (test_name)
       "workload", "random", "slots", "dr1", "reset_clk", "reset_pclk", "apb",
-      "violations", "zero", "disable", "bound", "idle":
+      "violations", "zero", "disable", "bound", "idle", "oversize":
         reset_done = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1928,6 +2009,14 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "idle") begin
       test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "oversize") begin
+      test_oversize();
       finish_run();
     end
   end
