@@ -27,6 +27,7 @@ module msb_apb_master
   bit          reset_in_cycle = 0;
   int          accesses       = 0;
   int          max_waits      = 0;
+  int          status_reads   = 0;
 
   logic        last_psel;
   logic        last_penable;
@@ -122,6 +123,20 @@ module msb_apb_master
   // Monitor
   // ==========================================================================
 
+  // Reads of the clk-domain registers, in every test
+  function automatic void check_clk_read();
+    if (apb_pslverr) begin
+      if (apb_prdata !== 32'h0)
+        fail($sformatf("read of %h ended in pslverr with prdata %h, not 0", apb_paddr, apb_prdata));
+    end
+    else if (apb_paddr == ADDR_STATUS) begin
+      status_reads++;
+      if (!status_pair_ok(apb_prdata))
+        fail($sformatf("STATUS %h shows SLOTS %0d beside UNITS_IN_USE %0d", apb_prdata,
+                       apb_prdata[12:8], apb_prdata[6:0]));
+    end
+  endfunction
+
   always @(negedge presetn) begin
     reset_in_cycle = 1;
     ctrl_enable    = 0;
@@ -154,6 +169,8 @@ module msb_apb_master
           fail("apb_pslverr is unknown at the end of a transfer");
         else if (apb_pready && !apb_pwrite && !apb_pslverr && $isunknown(apb_prdata))
           fail($sformatf("apb_prdata is unknown in a read of %h", apb_paddr));
+        else if (apb_pready && !apb_pwrite && clk_register(apb_paddr))
+          check_clk_read();
       end
     end
 

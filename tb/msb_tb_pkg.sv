@@ -113,6 +113,23 @@ package msb_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Register fields
+  // ==========================================================================
+
+  function automatic bit clk_register(logic [7:0] address);
+    return address inside {ADDR_STATUS, ADDR_WRITE_COUNT, ADDR_MESHLET_COUNT, ADDR_DROP_COUNT,
+                           ADDR_OVERSIZE_COUNT};
+  endfunction
+
+  // SLOTS must belong to the UNITS_IN_USE read beside it
+  function automatic bit status_pair_ok(logic [31:0] status);
+    int units = int'(status[6:0]);
+    if (units < 4 || units > TOTAL_UNITS)
+      return 0;
+    return int'(status[12:8]) == TOTAL_UNITS / units;
+  endfunction
+
+  // ==========================================================================
   // APB transfer
   // ==========================================================================
 
