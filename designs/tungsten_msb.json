@@ -74,7 +74,9 @@
       "+test=disable",
       "+test=bound",
       "+test=idle",
-      "+test=oversize"
+      "+test=oversize",
+      "+test=status_pair",
+      "+test=status_pair +period_ns=30"
     ]
   },
   "spec": "doc/specification.rst",

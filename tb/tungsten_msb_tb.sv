@@ -1877,6 +1877,151 @@ module tungsten_msb_tb;
   endtask
 
   // ==========================================================================
+  // Test: status_pair
+  // ==========================================================================
+
+  // Steps of one clk cycle over a span of time, with a floor for slow clocks
+  function automatic int cycles_over(real span_ns, int minimum);
+    int count = int'($ceil(span_ns / period_ns));
+    return count < minimum ? minimum : count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot size reloaded after presetn
+  // --------------------------------------------------------------------------
+
+  // A beat held at the PA port keeps the block busy through a presetn of
+  // one pclk period, which returns SLOT_SIZE to 12 units. Raising pa_ready
+  // empties the block, so the slot size in use changes while STATUS is read.
+  task automatic preset_reload_round(int ready_delay);
+    workgroup    group;
+    longint      rise_cycle;
+    int          waited     = 0;
+    int          reads      = 0;
+    int          reads_new  = 0;
+    logic [31:0] data;
+    bit          error;
+    realtime     start;
+    realtime     finish;
+
+    program_slot_units(4);
+    set_enable(1);
+    u_sink.set_ready(READY_NEVER);
+    group = model.new_group(1, 1, 0, 0);
+    send_scattered(group, ready_delay % PORTS, 0);
+    while (pa_valid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("status pair: beat of %s never reached the PA port", group.describe()));
+        report_stuck();
+        finish_run();
+      end
+    end
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    rise_cycle = cycle;
+
+    fork
+      begin
+        while (cycle < rise_cycle + longint'(ready_delay))
+          @(posedge clk);
+        u_sink.set_ready(READY_ALWAYS);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        while (reads < 40 && reads_new < 2) begin
+          apb_read(ADDR_STATUS, data, error, start, finish);
+          reads++;
+          if (error) begin
+            fail("status pair: STATUS read after presetn got pslverr");
+            continue;
+          end
+          if (data[6:0] == 7'd12)
+            reads_new++;
+          else if (data[6:0] != 7'd4 || reads_new > 0)
+            fail($sformatf("status pair: STATUS %h shows UNITS_IN_USE %0d after %0d reads of 12",
+                           data, data[6:0], reads_new));
+          if (data[6:0] == 7'd12 && data[16] !== 1'b1)
+            fail($sformatf("status pair: STATUS %h shows the new slot size while not empty", data));
+          if (data[17] !== 1'b0)
+            fail($sformatf("status pair: STATUS %h shows ENABLED after presetn", data));
+        end
+        if (reads_new == 0)
+          fail($sformatf("status pair: UNITS_IN_USE still 4 after %0d reads", reads));
+      end
+    join
+
+    wait_retired(group, 2000, "status pair");
+    wait_drain(2000, "status pair");
+    model.units_in_use = RESET_UNITS;
+    check_status_quiet(0, "status pair after presetn");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot size written just after disable
+  // --------------------------------------------------------------------------
+
+  // CTRL, SLOT_SIZE and STATUS go back to back. With a slow clk the read
+  // can meet the cycle in which the new size is loaded. The extra pclk
+  // cycles move the accesses against the clk edges.
+  task automatic slot_write_round(int units, int extra_pclk);
+    apb_request  requests[3];
+    int          units_old = model.units_in_use;
+    int          reads     = 0;
+    logic [31:0] data;
+    bit          error;
+    realtime     start;
+    realtime     finish;
+
+    set_enable(1);
+    repeat (extra_pclk) @(posedge pclk);
+    requests[0] = new(1, ADDR_CTRL, 0);
+    requests[1] = new(1, ADDR_SLOT_SIZE, units);
+    requests[2] = new(0, ADDR_STATUS, 0);
+    foreach (requests[i])
+      u_apb.submit(requests[i]);
+    while (!requests[2].done)
+      @(negedge pclk);
+
+    data = requests[2].rdata;
+    if (requests[0].error || requests[1].error)
+      fail($sformatf("status pair: CTRL or SLOT_SIZE write of %0d units got pslverr", units));
+    if (requests[2].error)
+      fail("status pair: STATUS read after the SLOT_SIZE write got pslverr");
+    else if (data[6:0] != 7'(units_old) && data[6:0] != 7'(units))
+      fail($sformatf("status pair: STATUS %h after writing %0d units shows UNITS_IN_USE %0d",
+                     data, units, data[6:0]));
+
+    // Software waits for the new size before it enables again
+    while (data[6:0] != 7'(units) && reads < 10) begin
+      apb_read(ADDR_STATUS, data, error, start, finish);
+      reads++;
+    end
+    if (data[6:0] != 7'(units))
+      fail($sformatf("status pair: UNITS_IN_USE not %0d after %0d reads", units, reads));
+    model.units_in_use = units;
+    check_status_quiet(0, $sformatf("status pair at %0d units", units));
+  endtask
+
+  task automatic test_status_pair();
+    int rounds = cycles_over(80.0, 24);
+
+    u_sink.set_ready(READY_ALWAYS);
+    for (int delay = 0; delay < rounds; delay++)
+      preset_reload_round(delay);
+    for (int round = 0; round < 12; round++)
+      slot_write_round(round % 2 == 0 ? TOTAL_UNITS : RESET_UNITS, round % 3);
+    check_quiet(0);
+    $display("status pair: %0d rounds after presetn, 12 rounds of SLOT_SIZE writes, %0d STATUS reads checked",
+             rounds, u_apb.status_reads);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1890,12 +2035,13 @@ module tungsten_msb_tb;
     void'($urandom(seed));
 
     case (test_name)
-      "workload":   watchdog_ns = 12000.0;
-      "random":     watchdog_ns = 60000.0;
-      "slots":      watchdog_ns = 200000.0;
-      "dr1":        watchdog_ns = 60000.0;
-      "idle":       watchdog_ns = 12000.0;
-      default:      watchdog_ns = 40000.0;
+      "workload":      watchdog_ns = 12000.0;
+      "random":        watchdog_ns = 60000.0;
+      "slots":         watchdog_ns = 200000.0;
+      "dr1":           watchdog_ns = 60000.0;
+      "idle":          watchdog_ns = 12000.0;
+      "status_pair":   watchdog_ns = 400000.0;
+      default:         watchdog_ns = 40000.0;
     endcase
 
     u_launcher.attach(model);
@@ -1904,7 +2050,7 @@ module tungsten_msb_tb;
 
     case (test_name)
       "workload", "random", "slots", "dr1", "reset_clk", "reset_pclk", "apb",
-      "violations", "zero", "disable", "bound", "idle", "oversize":
+      "violations", "zero", "disable", "bound", "idle", "oversize", "status_pair":
         reset_done = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2017,6 +2163,14 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "oversize") begin
       test_oversize();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "status_pair") begin
+      test_status_pair();
       finish_run();
     end
   end
