@@ -76,7 +76,8 @@
       "+test=idle",
       "+test=oversize",
       "+test=status_pair",
-      "+test=status_pair +period_ns=30"
+      "+test=status_pair +period_ns=30",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2022,6 +2022,116 @@ module tungsten_msb_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset_read
+  // ==========================================================================
+
+  localparam int RESET_READ_LOW_CYCLES = 3;
+
+  int reset_reads_error = 0;
+  int reset_reads_value = 0;
+
+  // STATUS and counter reads, each with a short rst_n pulse placed a given
+  // number of clk cycles after its setup phase starts. A read that ends
+  // without pslverr must return a value the register held during the access.
+  task automatic read_across_reset(logic [7:0] address, int offset);
+    apb_request request       = new(0, address, 0);
+    int         release_start = model.release_tag;
+    string      what          = $sformatf("read of %h with rst_n low %0d cycles in", address, offset);
+
+    u_apb.submit(request);
+    fork
+      begin
+        while (request.start == 0)
+          @(posedge clk);
+        repeat (offset) @(posedge clk);
+        pulse_clk_reset(RESET_READ_LOW_CYCLES);
+      end
+      while (!request.done)
+        @(negedge pclk);
+    join
+
+    if (request.aborted) begin
+      fail({what, ": aborted"});
+      return;
+    end
+    if (request.error) begin
+      reset_reads_error++;
+      if (request.rdata !== 32'h0)
+        fail($sformatf("%s: pslverr with prdata %h", what, request.rdata));
+      return;
+    end
+    reset_reads_value++;
+    case (address)
+      ADDR_WRITE_COUNT:
+        if (!model.write_history.seen(request.rdata, request.start, request.finish))
+          fail($sformatf("%s: WRITE_COUNT %0d, model had %s", what, request.rdata,
+                         model.write_history.around(request.start, request.finish)));
+      ADDR_MESHLET_COUNT:
+        if (!model.meshlet_history.seen(request.rdata, request.start, request.finish))
+          fail($sformatf("%s: MESHLET_COUNT %0d, model had %s", what, request.rdata,
+                         model.meshlet_history.around(request.start, request.finish)));
+      default: begin
+        logic [31:0] expected = model.status(1, 0);
+        if (request.rdata[16:0] !== expected[16:0] || request.rdata[23:18] !== 6'h0
+            || request.rdata[31] !== 1'b0)
+          fail($sformatf("%s: STATUS %h, expected %h apart from ENABLED and NEXT_TAG", what,
+                         request.rdata, expected));
+        if (request.rdata[30:24] != 7'(release_start) && request.rdata[30:24] != 7'd0)
+          fail($sformatf("%s: STATUS %h shows NEXT_TAG %0d, expected %0d or 0", what,
+                         request.rdata, request.rdata[30:24], release_start));
+      end
+    endcase
+  endtask
+
+  // Reads end in pslverr while the clk side is in reset and for a few
+  // cycles after, so the next round waits for a read that completes.
+  task automatic wait_clk_side(string what);
+    logic [31:0] data;
+    bit          error = 1;
+    realtime     start;
+    realtime     finish;
+    for (int n = 0; n < 20 && error; n++)
+      apb_read(ADDR_STATUS, data, error, start, finish);
+    if (error)
+      fail($sformatf("%s: STATUS reads still end in pslverr", what));
+    else if (data[30:24] != 7'd0 || data[16] !== 1'b1)
+      fail($sformatf("%s: STATUS %h after a clk reset", what, data));
+  endtask
+
+  // Single-beat meshlets and a small workgroup, so that the counters and
+  // NEXT_TAG read back are not 0
+  task automatic reset_read_traffic(int round);
+    send_scattered(model.new_group(0, 0, 0, 0), round % PORTS, 0);
+    send_scattered(model.new_group(2, 1, 1, 0), (round + 1) % PORTS, 0);
+    send_scattered(model.new_group(0, 0, 0, 0), (round + 2) % PORTS, 0);
+    wait_drain(2000, "traffic between reset reads");
+  endtask
+
+  // Four reads at each offset. Each read that reaches the clk side flips
+  // the request toggle, so counters and STATUS meet the pulse with either
+  // value of it.
+  task automatic test_reset_read();
+    logic [7:0] order[4] = '{ADDR_WRITE_COUNT, ADDR_STATUS, ADDR_STATUS, ADDR_MESHLET_COUNT};
+    int         offsets  = cycles_over(75.0, 24);
+
+    set_enable(1);
+    u_sink.set_ready(READY_ALWAYS);
+    for (int offset = 0; offset < offsets; offset++)
+      foreach (order[n]) begin
+        reset_read_traffic(offset + n);
+        read_across_reset(order[n], offset);
+        wait_clk_side($sformatf("reset read at %0d cycles", offset));
+      end
+    reset_read_traffic(0);
+    check_quiet(1);
+
+    $display("reset read: %0d offsets, %0d reads ended in pslverr, %0d returned a value",
+             offsets, reset_reads_error, reset_reads_value);
+    if (reset_reads_error == 0 || reset_reads_value == 0)
+      bench_fault("the rst_n pulses never met both outcomes of a read");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2041,6 +2151,7 @@ module tungsten_msb_tb;
       "dr1":           watchdog_ns = 60000.0;
       "idle":          watchdog_ns = 12000.0;
       "status_pair":   watchdog_ns = 400000.0;
+      "reset_read":    watchdog_ns = 400000.0;
       default:         watchdog_ns = 40000.0;
     endcase
 
@@ -2050,7 +2161,8 @@ module tungsten_msb_tb;
 
     case (test_name)
       "workload", "random", "slots", "dr1", "reset_clk", "reset_pclk", "apb",
-      "violations", "zero", "disable", "bound", "idle", "oversize", "status_pair":
+      "violations", "zero", "disable", "bound", "idle", "oversize", "status_pair",
+      "reset_read":
         reset_done = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2171,6 +2283,14 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "status_pair") begin
       test_status_pair();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "reset_read") begin
+      test_reset_read();
       finish_run();
     end
   end
