@@ -77,7 +77,9 @@
       "+test=oversize",
       "+test=status_pair",
       "+test=status_pair +period_ns=30",
-      "+test=reset_read"
+      "+test=reset_read",
+      "+test=slot_handover",
+      "+test=slot_handover +period_ns=30"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2132,6 +2132,172 @@ module tungsten_msb_tb;
   endtask
 
   // ==========================================================================
+  // Test: slot_handover
+  // ==========================================================================
+
+  longint launch_enable_fall_cycle = -1;
+  longint slot_write_cycle         = -1;
+
+  // Both pclk events fall inside the clk cycle recorded, and a transfer is
+  // recorded in the cycle that its edge ends. A transfer in an earlier cycle
+  // than the write came before it, and one in the cycle of the fall or later
+  // came after the fall.
+  always @(negedge apb_launch_enable)
+    launch_enable_fall_cycle = cycle;
+
+  always @(posedge pclk)
+    if (presetn === 1'b1 && apb_psel && apb_penable && apb_pready === 1'b1 && apb_pwrite
+        && apb_paddr == ADDR_SLOT_SIZE)
+      slot_write_cycle = cycle;
+
+  int handover_late    = 0;
+  int handover_before  = 0;
+  int handover_after   = 0;
+  int handover_refused = 0;
+  int handover_reads   = 0;
+
+  // Shapes that fit both 12 and 16 units, or neither
+  function automatic workgroup handover_group(int shape);
+    int vc;
+    int va;
+    int pc;
+    int pa;
+    case (shape)
+      0: void'(shape_for_total(RESET_UNITS * UNIT_WORDS, vc, va, pc, pa));
+      1: begin vc = 3;   va = 2; pc = 2;   pa = 1; end
+      default: begin vc = 128; va = 8; pc = 128; pa = 0; end
+    endcase
+    return model.new_group(vc, va, pc, pa);
+  endfunction
+
+  // The descriptor waits in the launcher until its hold is cleared, and is
+  // presented only while the launcher still sees the launch enable high.
+  function automatic write_item push_held(workgroup group, int port);
+    write_item items[$];
+    write_item descriptor = group.descriptor_item();
+    descriptor.hold = 1;
+    u_launcher.push(port, descriptor);
+    group.layout(items);
+    mark_oversize(group, items);
+    shuffle(items);
+    if (model.oversized(group))
+      while (items.size() > 6)
+        void'(items.pop_back());
+    foreach (items[i])
+      u_launcher.push(random_range(0, PORTS - 1), items[i]);
+    return descriptor;
+  endfunction
+
+  // CTRL <- 0 and SLOT_SIZE go back to back from a pclk edge, and the hold
+  // of one descriptor is cleared a given number of clk cycles after it.
+  task automatic handover_round(int shape, int offset, int extra_pclk, int port);
+    int          units_old = model.units_in_use;
+    int          units_new = units_old == RESET_UNITS ? 16 : RESET_UNITS;
+    workgroup    group     = handover_group(shape);
+    write_item   descriptor;
+    apb_request  disable_write;
+    apb_request  size_write;
+    bit          taken_before;
+    int          reads     = 0;
+    logic [31:0] data      = '0;
+    bit          error;
+    realtime     start;
+    realtime     finish;
+    string       what      = $sformatf("slot handover %0d to %0d units, descriptor %0d cycles in",
+                                       units_old, units_new, offset);
+
+    descriptor    = push_held(group, port);
+    disable_write = new(1, ADDR_CTRL, 0);
+    size_write    = new(1, ADDR_SLOT_SIZE, units_new);
+    @(posedge clk);
+    repeat (extra_pclk + 1) @(posedge pclk);
+    u_apb.submit(disable_write);
+    u_apb.submit(size_write);
+    repeat (offset) @(posedge clk);
+    descriptor.hold = 0;
+    while (!size_write.done)
+      @(negedge pclk);
+    taken_before = descriptor.transfer_cycle >= 0 && descriptor.transfer_cycle < slot_write_cycle;
+
+    if (disable_write.error)
+      fail({what, ": CTRL write got pslverr"});
+    if (size_write.error && !taken_before)
+      fail({what, ": SLOT_SIZE write refused while disabled and empty"});
+
+    // A workgroup taken ahead of the write keeps the old size until it retires
+    if (taken_before && !size_write.error)
+      while (group.retire_cycle < 0 && reads < 400) begin
+        apb_read(ADDR_STATUS, data, error, start, finish);
+        reads++;
+        if (group.retire_cycle >= 0)
+          break;
+        handover_reads++;
+        if (error || data[6:0] != 7'(units_old))
+          fail($sformatf("%s: STATUS %h (pslverr %b) while a workgroup taken before the write is outstanding",
+                         what, data, error));
+      end
+
+    if (size_write.error) begin
+      handover_refused++;
+      wait_drain(30000, what);
+      repeat (4) @(posedge pclk);
+      apb_write(ADDR_SLOT_SIZE, units_new, 0, "once the late workgroup drained");
+    end
+    wait_drain(30000, what);
+
+    // Software waits for the new size before it enables again
+    reads = 0;
+    data  = '0;
+    while (data[6:0] != 7'(units_new) && reads < 10) begin
+      apb_read(ADDR_STATUS, data, error, start, finish);
+      reads++;
+    end
+    if (data[6:0] != 7'(units_new))
+      fail($sformatf("%s: STATUS %h after %0d reads", what, data, reads));
+    model.units_in_use = units_new;
+    read_expect(ADDR_SLOT_SIZE, units_new, {what, ": SLOT_SIZE"});
+    check_status_quiet(0, what);
+
+    if (descriptor.transfer_cycle >= launch_enable_fall_cycle) begin
+      handover_late++;
+      if (taken_before)
+        handover_before++;
+      else
+        handover_after++;
+    end
+
+    // A descriptor held back by the launcher goes now, at the new size
+    set_enable(1);
+    wait_retired(group, 30000, what);
+    wait_drain(30000, what);
+  endtask
+
+  // The sweep starts well before the launch enable falls and ends after the
+  // SLOT_SIZE write. Each round starts from the first pclk edge after a clk
+  // edge, and the extra pclk cycles give a slow clk its other phases.
+  task automatic test_slot_handover();
+    int offsets = cycles_over(50.0, 0) + 2;
+    int phases  = period_ns > PCLK_PERIOD ? 3 : 1;
+    int round   = 0;
+
+    set_enable(1);
+    u_sink.set_ready(READY_ALWAYS);
+    for (int shape = 0; shape < 3; shape++)
+      for (int phase = 0; phase < phases; phase++)
+        for (int offset = 0; offset <= offsets; offset++) begin
+          handover_round(shape, offset, phase, round % PORTS);
+          round++;
+        end
+    check_quiet(1);
+
+    $display("slot handover: %0d rounds, %0d SLOT_SIZE writes refused, %0d descriptors taken after the launch enable fell (%0d before the write, %0d after it), %0d STATUS reads beside a workgroup taken before the write",
+             round, handover_refused, handover_late, handover_before, handover_after,
+             handover_reads);
+    if (handover_late == 0)
+      bench_fault("no descriptor was taken after the launch enable fell");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2152,6 +2318,7 @@ module tungsten_msb_tb;
       "idle":          watchdog_ns = 12000.0;
       "status_pair":   watchdog_ns = 400000.0;
       "reset_read":    watchdog_ns = 400000.0;
+      "slot_handover": watchdog_ns = 1000000.0;
       default:         watchdog_ns = 40000.0;
     endcase
 
@@ -2162,7 +2329,7 @@ module tungsten_msb_tb;
     case (test_name)
       "workload", "random", "slots", "dr1", "reset_clk", "reset_pclk", "apb",
       "violations", "zero", "disable", "bound", "idle", "oversize", "status_pair",
-      "reset_read":
+      "reset_read", "slot_handover":
         reset_done = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2291,6 +2458,14 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "reset_read") begin
       test_reset_read();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "slot_handover") begin
+      test_slot_handover();
       finish_run();
     end
   end
