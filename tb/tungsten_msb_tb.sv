@@ -1833,21 +1833,27 @@ module tungsten_msb_tb;
   endfunction
 
   // Every shape after the first starts from a clk reset of its own, which
-  // gives its descriptor tag 0 and clears the counters.
+  // gives its descriptor tag 0 and clears the counters. Its writes are
+  // queued while rst_n is low, as after a cluster reset.
   task automatic field_limit_round(int vc, int va, int pc, int pa, bit reset_first);
     workgroup  group;
     write_item words[$];
     int        waited = 0;
 
     if (reset_first) begin
-      pulse_clk_reset(3);
-      repeat (6) @(posedge pclk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
     end
     group = model.new_group(vc, va, pc, pa);
     u_launcher.push(0, group.descriptor_item());
     field_words(group, words);
     foreach (words[i])
       u_launcher.push(0, words[i]);
+    if (reset_first) begin
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+    end
 
     while (group.retire_cycle < 0 && waited < 500) begin
       @(posedge clk);
