@@ -1810,13 +1810,6 @@ module tungsten_msb_tb;
     '{  0, 0,   0, 9}
   };
 
-  task automatic pulse_clk_reset(int low_cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (low_cycles) @(negedge clk);
-    rst_n = 1'b1;
-  endtask
-
   // The first writes that the field values would name, at most eight. Each
   // is dropped, because the block keeps no count of an oversized workgroup.
   function automatic void field_words(workgroup group, ref write_item items[$]);
@@ -2036,10 +2029,20 @@ module tungsten_msb_tb;
   int reset_reads_error = 0;
   int reset_reads_value = 0;
 
+  // Single-beat meshlets and a small workgroup, so that the counters and
+  // NEXT_TAG read back are not 0
+  function automatic void push_reset_read_traffic(int round);
+    send_scattered(model.new_group(0, 0, 0, 0), round % PORTS, 0);
+    send_scattered(model.new_group(2, 1, 1, 0), (round + 1) % PORTS, 0);
+    send_scattered(model.new_group(0, 0, 0, 0), (round + 2) % PORTS, 0);
+  endfunction
+
   // STATUS and counter reads, each with a short rst_n pulse placed a given
-  // number of clk cycles after its setup phase starts. A read that ends
-  // without pslverr must return a value the register held during the access.
-  task automatic read_across_reset(logic [7:0] address, int offset);
+  // number of clk cycles after its setup phase starts. The traffic for the
+  // next read is queued while rst_n is low, as after a cluster reset. A read
+  // that ends without pslverr must return a value the register held during
+  // the access.
+  task automatic read_across_reset(logic [7:0] address, int offset, int round);
     apb_request request       = new(0, address, 0);
     int         release_start = model.release_tag;
     string      what          = $sformatf("read of %h with rst_n low %0d cycles in", address, offset);
@@ -2050,7 +2053,12 @@ module tungsten_msb_tb;
         while (request.start == 0)
           @(posedge clk);
         repeat (offset) @(posedge clk);
-        pulse_clk_reset(RESET_READ_LOW_CYCLES);
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        push_reset_read_traffic(round);
+        repeat (RESET_READ_LOW_CYCLES - 1) @(negedge clk);
+        rst_n = 1'b1;
       end
       while (!request.done)
         @(negedge pclk);
@@ -2076,15 +2084,18 @@ module tungsten_msb_tb;
         if (!model.meshlet_history.seen(request.rdata, request.start, request.finish))
           fail($sformatf("%s: MESHLET_COUNT %0d, model had %s", what, request.rdata,
                          model.meshlet_history.around(request.start, request.finish)));
+      // Traffic can follow the pulse inside the access, so EMPTY, ENABLED
+      // and NEXT_TAG are only bounded
       default: begin
         logic [31:0] expected = model.status(1, 0);
-        if (request.rdata[16:0] !== expected[16:0] || request.rdata[23:18] !== 6'h0
+        if (request.rdata[15:0] !== expected[15:0] || request.rdata[23:18] !== 6'h0
             || request.rdata[31] !== 1'b0)
-          fail($sformatf("%s: STATUS %h, expected %h apart from ENABLED and NEXT_TAG", what,
-                         request.rdata, expected));
-        if (request.rdata[30:24] != 7'(release_start) && request.rdata[30:24] != 7'd0)
-          fail($sformatf("%s: STATUS %h shows NEXT_TAG %0d, expected %0d or 0", what,
-                         request.rdata, request.rdata[30:24], release_start));
+          fail($sformatf("%s: STATUS %h, expected %h apart from EMPTY, ENABLED and NEXT_TAG",
+                         what, request.rdata, expected));
+        if (request.rdata[30:24] != 7'(release_start)
+            && request.rdata[30:24] > 7'(model.release_tag))
+          fail($sformatf("%s: STATUS %h shows NEXT_TAG %0d, expected %0d or 0 to %0d", what,
+                         request.rdata, request.rdata[30:24], release_start, model.release_tag));
       end
     endcase
   endtask
@@ -2096,21 +2107,14 @@ module tungsten_msb_tb;
     bit          error = 1;
     realtime     start;
     realtime     finish;
+    wait_drain(2000, what);
     for (int n = 0; n < 20 && error; n++)
       apb_read(ADDR_STATUS, data, error, start, finish);
     if (error)
       fail($sformatf("%s: STATUS reads still end in pslverr", what));
-    else if (data[30:24] != 7'd0 || data[16] !== 1'b1)
-      fail($sformatf("%s: STATUS %h after a clk reset", what, data));
-  endtask
-
-  // Single-beat meshlets and a small workgroup, so that the counters and
-  // NEXT_TAG read back are not 0
-  task automatic reset_read_traffic(int round);
-    send_scattered(model.new_group(0, 0, 0, 0), round % PORTS, 0);
-    send_scattered(model.new_group(2, 1, 1, 0), (round + 1) % PORTS, 0);
-    send_scattered(model.new_group(0, 0, 0, 0), (round + 2) % PORTS, 0);
-    wait_drain(2000, "traffic between reset reads");
+    else if (data !== model.status(1, 1))
+      fail($sformatf("%s: STATUS %h after a clk reset, expected %h", what, data,
+                     model.status(1, 1)));
   endtask
 
   // Four reads at each offset. Each read that reaches the clk side flips
@@ -2122,13 +2126,13 @@ module tungsten_msb_tb;
 
     set_enable(1);
     u_sink.set_ready(READY_ALWAYS);
+    push_reset_read_traffic(0);
+    wait_drain(2000, "traffic before the reset reads");
     for (int offset = 0; offset < offsets; offset++)
       foreach (order[n]) begin
-        reset_read_traffic(offset + n);
-        read_across_reset(order[n], offset);
+        read_across_reset(order[n], offset, offset + n + 1);
         wait_clk_side($sformatf("reset read at %0d cycles", offset));
       end
-    reset_read_traffic(0);
     check_quiet(1);
 
     $display("reset read: %0d offsets, %0d reads ended in pslverr, %0d returned a value",
