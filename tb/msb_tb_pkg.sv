@@ -62,6 +62,15 @@ package msb_tb_pkg;
   // Clock gates close this many clk cycles after the ports fall quiet
   localparam int GATE_CLOSE_CYCLES = 4;
 
+  // The APB block's gates close once a slot size request in flight when
+  // the block was enabled has been answered, within five pclk and eight
+  // clk periods
+  localparam real PCLK_PERIOD_NS = 10.0;
+
+  function automatic int slot_request_cycles();
+    return int'($ceil((5.0 * PCLK_PERIOD_NS + 8.0 * clk_period_ns) / clk_period_ns));
+  endfunction
+
   // A bank request waits for at most this many grants to other inputs
   localparam int BANK_WAIT_GRANTS = 3;
 

@@ -642,13 +642,26 @@ module tungsten_msb_tb;
       fail($sformatf("%s: STATUS reads %h, expected %h", what, data, model.status(1, enabled)));
   endtask
 
-  // Needs a disabled and drained block. The slot size in use follows the
-  // register while the block stays disabled and empty.
+  // Needs a disabled and drained block. STATUS is polled until it shows
+  // the new size, within the bound of the Interface Specification.
   task automatic program_slot_units(int units);
+    logic [31:0] data;
+    bit          error;
+    realtime     start;
+    realtime     finish;
+    realtime     written;
+    realtime     bound;
     apb_write(ADDR_SLOT_SIZE, units, 0, "SLOT_SIZE while disabled and empty");
+    written = $realtime;
     read_expect(ADDR_SLOT_SIZE, units, "SLOT_SIZE");
     model.units_in_use = units;
-    repeat (4) @(posedge pclk);
+    bound   = 5.0 * PCLK_PERIOD + 8.0 * period_ns;
+    do
+      apb_read(ADDR_STATUS, data, error, start, finish);
+    while (!error && data[6:0] != 7'(units) && start - written <= bound);
+    if (!error && data[6:0] != 7'(units))
+      fail($sformatf("slot size %0d units: STATUS shows %0d units in a read started %0.1f ns after the write",
+                     units, data[6:0], start - written));
     check_status_quiet(0, $sformatf("slot size %0d units", units));
   endtask
 
@@ -664,7 +677,10 @@ module tungsten_msb_tb;
     #0.1;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    repeat (3) @(posedge pclk);
+    fork
+      repeat (6) @(posedge pclk);
+      repeat (6) @(posedge clk);
+    join
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge clk);

@@ -16,7 +16,7 @@ module msb_gate_check (
   string    name;
   bit       unit_gate   = 0;
   bit       pclk_domain = 0;
-  realtime  last_edge   = -1.0;
+  bit       apb_gate    = 0;
   bit [1:0] reset_seen  = '0;
 
   // Synthesis adds gates of its own for load enables. Only the units' gates,
@@ -24,21 +24,20 @@ module msb_gate_check (
   initial begin
     name      = $sformatf("%m");
     unit_gate = contains(name, ".u_icg");
+    // By name, since clk may run slower than pclk
+    pclk_domain = contains(name, ".u_pclk_gate.");
+    apb_gate    = contains(name, ".u_apb.");
     if (unit_gate)
       gate_checkers++;
   end
 
   function automatic bit idle(int margin);
-    return !ports_active && quiet_cycles >= GATE_CLOSE_CYCLES + margin;
+    int extra = apb_gate ? slot_request_cycles() : 0;
+    return !ports_active && quiet_cycles >= GATE_CLOSE_CYCLES + extra + margin;
   endfunction
 
   always @(posedge CLK) begin
     if (unit_gate) begin
-      // Domain
-      if (last_edge >= 0.0)
-        pclk_domain = $realtime - last_edge > 2.0 * clk_period_ns;
-      last_edge = $realtime;
-
       // Open through each reset
       if (reset_seen != 2'b00) begin
         gate_reset_edges++;
