@@ -137,6 +137,11 @@ class Descriptor:
         self.total = self.vc * self.va + self.pc + self.pc * self.pa
 
 
+def oversized(vc, va, pc, pa, total, slot_size):
+    # counts that the index and attribute fields cannot name never complete
+    return total > slot_size or vc > 128 or pc > 128 or va > 8 or pa > 8
+
+
 def descriptor_word(header, vc, va, pc, pa):
     return header | (vc << 64) | (va << 72) | (pc << 76) | (pa << 84)
 
@@ -624,7 +629,7 @@ class Msb:
                 descriptor = Descriptor(head.data)
                 vc, va, pc, pa, total = (descriptor.vc, descriptor.va, descriptor.pc,
                                          descriptor.pa, descriptor.total)
-                if total > self.slot_size:
+                if oversized(vc, va, pc, pa, total, self.slot_size):
                     vc, pc, total = 0, 0, 0
                     self.oversize_count += 1
                 slot = self.free_list.popleft()
@@ -690,12 +695,12 @@ class Workgroup:
         vc, va, pc, pa = counts
         self.total = vc * va + pc + pc * pa
         self.words = []
-        for v in range(vc):
-            for a in range(va):
+        for v in range(min(vc, 128)):
+            for a in range(min(va, 8)):
                 self.words.append((KIND_VERTEX, v, a))
-        for p in range(pc):
+        for p in range(min(pc, 128)):
             self.words.append((KIND_INDEX, p, 0))
-            for a in range(pa):
+            for a in range(min(pa, 8)):
                 self.words.append((KIND_PRIMITIVE, p, a))
 
     def descriptor(self):
@@ -817,7 +822,7 @@ class Checker:
         if not self.expected:
             raise ModelError("beat for tag %d after the last workgroup" % beat.tag)
         workgroup = self.expected[0]
-        total = workgroup.total if workgroup.total <= self.slot_size else 0
+        total = 0 if oversized(*workgroup.counts, workgroup.total, self.slot_size) else workgroup.total
         beats = max(1, (total + 3) // 4)
         g = self.beat
         if beat.tag != workgroup.tag:
@@ -978,6 +983,9 @@ def random_traffic(seed, count, depth, units, hash_name="package", faults=()):
             counts = (rng.randrange(0, 4), 0, 0, rng.randrange(0, 3))
         elif choice < 0.2:
             counts = (128, 8, 128, 8)
+        elif choice < 0.25:
+            counts = rng.choice([(1, 9, 0, 0), (129, 1, 0, 0), (0, 0, 129, 0), (0, 0, 2, 9),
+                                 (0, 9, 0, 0), (129, 0, 0, 0), (0, 0, 0, 9)])
         else:
             counts = (rng.randrange(0, 65), rng.randrange(0, 9),
                       rng.randrange(0, 65), rng.randrange(0, 3))
@@ -996,10 +1004,10 @@ def random_traffic(seed, count, depth, units, hash_name="package", faults=()):
         model.step()
     if not model.empty:
         raise ModelError("block not empty after the traffic")
-    oversized = sum(1 for w in workgroups if w.total > model.slot_size)
-    if model.oversize_count != oversized:
-        raise ModelError("oversize count %d, expected %d" % (model.oversize_count, oversized))
-    dropped = sum(len(w.words) for w in workgroups if w.total > model.slot_size)
+    expected = [w for w in workgroups if oversized(*w.counts, w.total, model.slot_size)]
+    if model.oversize_count != len(expected):
+        raise ModelError("oversize count %d, expected %d" % (model.oversize_count, len(expected)))
+    dropped = sum(len(w.words) for w in expected)
     if model.drop_count != dropped:
         raise ModelError("drop count %d, expected %d" % (model.drop_count, dropped))
     return model

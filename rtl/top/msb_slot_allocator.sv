@@ -72,6 +72,10 @@ module msb_slot_allocator
   localparam int TABLE_TOTAL_LSB = TABLE_SLOT_LSB + SLOT_BITS;
   localparam int TABLE_GROUP_LSB = TABLE_TOTAL_LSB + 13;
 
+  // Largest counts that the index and attribute fields can name
+  localparam logic [7:0] COUNT_MAX = 8'(1 << INDEX_BITS);
+  localparam logic [3:0] ATTRS_MAX = 4'(1 << ATTR_BITS);
+
   logic                      gated_clk;
   logic                      gate_enable;
 
@@ -274,8 +278,12 @@ module msb_slot_allocator
   end
 
   // An oversized workgroup keeps its slot with no words, so every word of
-  // it fails the bounds check and its addresses are never used.
-  assign commit_oversize      = commit_total > {slot_units, 6'b0};
+  // it fails the bounds check and its addresses are never used. A count
+  // above what the index and attribute fields can name could never
+  // complete, so it is oversized whatever its total.
+  assign commit_oversize      = (commit_total > {slot_units, 6'b0})
+                              | (commit_vertex_count > COUNT_MAX) | (commit_prim_count > COUNT_MAX)
+                              | (commit_vertex_attrs > ATTRS_MAX) | (commit_prim_attrs > ATTRS_MAX);
   assign commit_total_used    = commit_oversize ? 13'd0 : commit_total;
   assign commit_index_address = {commit_base_units, 6'b0} + commit_vertex_words;
   assign commit_prim_address  = {commit_base_units, 6'b0} + commit_vertex_words + ADDR_BITS'(commit_prim_count);
