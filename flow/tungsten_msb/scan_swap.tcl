@@ -11,8 +11,7 @@ set block [ord::get_db_block]
 # =============================================================================
 # Each DFFHQN becomes the SDFH of the same drive and Vt under its own name.
 # Flops with an asynchronous clear (the reset synchronizers and the enable
-# and request synchronizers of the APB block) have no scan twin and stay off
-# the chains. SE and SI stay open until the chains are stitched.
+# synchronizer of the APB block) have no scan twin and stay off the chains. SE and SI stay open until the chains are stitched.
 set swapped 0
 set unscanned {}
 foreach inst [$block getInsts] {

@@ -61,6 +61,13 @@ module msb_apb
   logic        ack_pclk;
   logic        empty_pclk;
   logic        clk_running_pclk;
+  logic        both_reset_pclk;
+
+  logic        size_request_pclk;
+  logic        size_ack_q;
+  logic        size_serve;
+  logic [6:0]  size_units_hold_q;
+  logic [4:0]  size_slots_hold_q;
 
   logic        is_ctrl;
   logic        is_slot_size;
@@ -88,10 +95,17 @@ module msb_apb
   logic        serve;
   logic [31:0] snapshot;
   logic        load_slot;
-  logic        load_slot_q;
   logic        empty_q;
   logic [6:0]  slot_units_q;
   logic [4:0]  slot_count_q;
+
+  logic        pclk_running_clk;
+  logic        both_reset_clk;
+  logic        size_request_q;
+  logic        size_ack_clk;
+  logic        size_ack_seen_q;
+  logic        size_arrived;
+  logic        size_outstanding;
 
   // ==========================================================================
   // pclk domain
@@ -100,8 +114,9 @@ module msb_apb
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
-  // Every pclk register changes only while the slave is selected
-  assign pclk_gate_enable = apb_psel | ~pclk_rst_n;
+  // Every pclk register changes only while the slave is selected, except
+  // for the slot size offered to clk
+  assign pclk_gate_enable = apb_psel | ~pclk_rst_n | size_serve;
 
   msb_clock_gate u_pclk_gate (
     .clk         (pclk),
@@ -133,19 +148,25 @@ module msb_apb
   // --------------------------------------------------------------------------
   // A request is a toggle, echoed by the clk domain once the holding
   // register is loaded. A request left over from an access that ended on a
-  // clk reset is still outstanding, and the next one waits for its echo.
-  assign access      = apb_psel & apb_penable;
-  assign slow_read   = apb_psel & ~apb_pwrite & is_clk_register;
-  assign outstanding = request_toggle_q ^ ack_pclk;
-  assign issue       = slow_read & ~issued_q & ~outstanding & clk_running_pclk;
-  assign capture     = access & issued_q & ~done_q & ~outstanding;
+  // reset is still outstanding, and the next one waits for its echo. The
+  // toggle and the select are cleared only while both domains are in reset,
+  // so that a reset of one side never makes the other side serve or capture
+  // a request that was not issued.
+  assign access          = apb_psel & apb_penable;
+  assign slow_read       = apb_psel & ~apb_pwrite & is_clk_register;
+  assign outstanding     = request_toggle_q ^ ack_pclk;
+  assign issue           = slow_read & ~issued_q & ~outstanding & clk_running_pclk;
+  assign capture         = access & issued_q & ~done_q & ~outstanding;
+  assign both_reset_pclk = ~pclk_rst_n & ~clk_running_pclk;
 
   always_ff @(posedge pclk_gated) begin
     if (!pclk_rst_n) begin
-      request_toggle_q <= 1'b0;
-      read_select_q    <= SELECT_STATUS;
-      issued_q         <= 1'b0;
-      done_q           <= 1'b0;
+      if (both_reset_pclk) begin
+        request_toggle_q <= 1'b0;
+        read_select_q    <= SELECT_STATUS;
+      end
+      issued_q <= 1'b0;
+      done_q   <= 1'b0;
     end else if (access && apb_pready) begin
       issued_q <= 1'b0;
       done_q   <= 1'b0;
@@ -191,6 +212,25 @@ module msb_apb
   end
 
   // --------------------------------------------------------------------------
+  // Slot size offered to clk
+  // --------------------------------------------------------------------------
+  // The clk domain asks for the slot size with a toggle and takes this copy
+  // once the echo has passed its synchronizer. The copy changes only for a
+  // request, so it is stable whenever clk samples it.
+  assign size_serve = size_request_pclk ^ size_ack_q;
+
+  always_ff @(posedge pclk_gated) begin
+    size_ack_q <= size_request_pclk;
+  end
+
+  always_ff @(posedge pclk_gated) begin
+    if (size_serve) begin
+      size_units_hold_q <= slot_size_q;
+      size_slots_hold_q <= slots_of(slot_size_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Response
   // --------------------------------------------------------------------------
   // A clk-domain read completes when its data is captured, or at once with
@@ -229,8 +269,8 @@ module msb_apb
   // --------------------------------------------------------------------------
   // Synchronizers into pclk
   // --------------------------------------------------------------------------
-  // These three keep sampling through a pclk reset, so the first access
-  // after it sees the clk domain as it is.
+  // These keep sampling through a pclk reset, so the first access after it
+  // sees the clk domain as it is.
   msb_sync #(
     .RESET_VALUE (1'b0)
   ) u_sync_ack (
@@ -258,6 +298,15 @@ module msb_apb
     .q     (clk_running_pclk)
   );
 
+  msb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_size_request (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (size_request_q),
+    .q     (size_request_pclk)
+  );
+
   // ==========================================================================
   // clk domain
   // ==========================================================================
@@ -274,22 +323,46 @@ module msb_apb
     .q     (enable_clk)
   );
 
+  // The request and both acknowledges keep sampling through a clk reset,
+  // so that a reset alone never changes a handshake
   msb_sync #(
     .RESET_VALUE (1'b0)
   ) u_sync_request (
     .clk   (clk),
-    .rst_n (clk_rst_n),
+    .rst_n (1'b1),
     .d     (request_toggle_q),
     .q     (request_clk)
+  );
+
+  msb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_size_ack (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (size_ack_q),
+    .q     (size_ack_clk)
+  );
+
+  msb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_pclk_running (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (pclk_rst_n),
+    .q     (pclk_running_clk)
   );
 
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
-  assign serve     = request_clk ^ ack_toggle_q;
-  assign load_slot = (~enable_clk & empty) | ~clk_rst_n;
+  assign serve            = request_clk ^ ack_toggle_q;
+  assign load_slot        = (~enable_clk & empty) | ~clk_rst_n;
+  assign size_arrived     = size_ack_clk ^ size_ack_seen_q;
+  assign size_outstanding = size_request_q ^ size_ack_clk;
+  assign both_reset_clk   = ~clk_rst_n & ~pclk_running_clk;
 
-  assign clk_gate_enable = serve | load_slot | load_slot_q | (empty ^ empty_q) | (|after_reset_q) | ~clk_rst_n;
+  assign clk_gate_enable = serve | size_arrived | (load_slot & ~size_outstanding) | (empty ^ empty_q)
+                         | (|after_reset_q) | ~clk_rst_n;
 
   msb_clock_gate u_clk_gate (
     .clk         (clk),
@@ -313,55 +386,64 @@ module msb_apb
     endcase
   end
 
-  // A read that meets a clk reset must end in pslverr. The reset clears both
-  // toggles, which echoes a pending request whose toggle is 0 with the
-  // holding register invalid. A request whose toggle is 1 reaches this side
-  // again within a few cycles of the reset, and is also answered invalid.
+  // The holding register and its flag change only to serve a request. A
+  // request served in reset or in the four cycles after it is answered
+  // invalid, so that a read that meets a clk reset ends in pslverr.
   always_ff @(posedge clk_gated) begin
     if (!clk_rst_n) begin
-      ack_toggle_q    <= 1'b0;
-      holding_valid_q <= 1'b0;
-      after_reset_q   <= '1;
+      after_reset_q <= '1;
     end else begin
-      if (serve) begin
-        ack_toggle_q    <= request_clk;
-        holding_valid_q <= ~after_reset_q[3];
-      end
       after_reset_q <= {after_reset_q[2:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk_gated) begin
+    ack_toggle_q <= request_clk;
+  end
+
+  always_ff @(posedge clk_gated) begin
     if (serve) begin
-      holding_data_q <= snapshot;
+      holding_data_q  <= snapshot;
+      holding_valid_q <= clk_rst_n & ~after_reset_q[3];
     end
   end
 
   // --------------------------------------------------------------------------
   // Slot size in use
   // --------------------------------------------------------------------------
-  // SLOT_SIZE is only sampled while the clk domain is disabled and empty,
-  // or in reset, and pclk changes it only while disabled and empty.
+  // While disabled and empty, or in reset, clk keeps asking pclk for the
+  // slot size and loads the size and the slot count together from each
+  // answer. The request toggle is cleared only while both domains are in
+  // reset, for the reason given at the read request.
   always_ff @(posedge clk_gated) begin
-    if (load_slot) begin
-      slot_units_q <= slot_size_q;
+    if (both_reset_clk) begin
+      size_request_q <= 1'b0;
+    end else if (load_slot && !size_outstanding) begin
+      size_request_q <= ~size_request_q;
     end
   end
 
-  // The slot count follows the slot size one cycle later
+  always_ff @(posedge clk_gated) begin
+    size_ack_seen_q <= size_ack_clk;
+  end
+
+  // A power-on reset starts from the reset value of SLOT_SIZE, because a
+  // descriptor can arrive before the first answer
+  always_ff @(posedge clk_gated) begin
+    if (both_reset_clk) begin
+      slot_units_q <= SLOT_UNITS_RESET;
+      slot_count_q <= slots_of(SLOT_UNITS_RESET);
+    end else if (size_arrived && load_slot) begin
+      slot_units_q <= size_units_hold_q;
+      slot_count_q <= size_slots_hold_q;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (!clk_rst_n) begin
-      load_slot_q <= 1'b1;
-      empty_q     <= 1'b1;
+      empty_q <= 1'b1;
     end else begin
-      load_slot_q <= load_slot;
-      empty_q     <= empty;
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    if (load_slot_q) begin
-      slot_count_q <= slots_of(slot_units_q);
+      empty_q <= empty;
     end
   end
 
@@ -414,7 +496,9 @@ module msb_apb
   // The slot size in use is loaded only from a pclk value that has held for
   // the two edges of a synchronizer
   a_slot_size_settled: assert property (@(posedge clk) disable iff (!clk_rst_n)
-    load_slot |-> $stable(slot_size_q) && $past($stable(slot_size_q)))
+    (size_arrived && load_slot)
+      |-> $stable(size_units_hold_q) && $past($stable(size_units_hold_q))
+          && $stable(size_slots_hold_q) && $past($stable(size_slots_hold_q)))
     else $error("slot size loaded from a value that had not settled");
 
 endmodule
