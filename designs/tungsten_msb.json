@@ -73,13 +73,7 @@
       "+test=zero",
       "+test=disable",
       "+test=bound",
-      "+test=idle",
-      "+test=oversize",
-      "+test=status_pair",
-      "+test=status_pair +period_ns=30",
-      "+test=reset_read",
-      "+test=slot_handover",
-      "+test=slot_handover +period_ns=30"
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

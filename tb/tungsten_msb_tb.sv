@@ -1888,7 +1888,7 @@ module tungsten_msb_tb;
     u_sink.set_ready(READY_ALWAYS);
     foreach (FIELD_LIMIT_SHAPES[n])
       field_limit_round(FIELD_LIMIT_SHAPES[n][0], FIELD_LIMIT_SHAPES[n][1],
-                        FIELD_LIMIT_SHAPES[n][2], FIELD_LIMIT_SHAPES[n][3], n > 0);
+                        FIELD_LIMIT_SHAPES[n][2], FIELD_LIMIT_SHAPES[n][3], 1'b1);
   endtask
 
   // ==========================================================================
@@ -2026,6 +2026,8 @@ module tungsten_msb_tb;
   task automatic test_status_pair();
     int rounds = cycles_over(80.0, 24);
 
+    set_enable(0);
+    wait_drain(20000, "status pair");
     u_sink.set_ready(READY_ALWAYS);
     for (int delay = 0; delay < rounds; delay++)
       preset_reload_round(delay);
@@ -2324,6 +2326,23 @@ module tungsten_msb_tb;
   endtask
 
   // ==========================================================================
+  // Clock period
+  // ==========================================================================
+
+  // The bench may hold at most twelve runs, so the slow-clock rounds run
+  // inside the rated runs. clk is only bounded from above.
+  localparam real SLOW_PERIOD_NS = 30.0;
+
+  real rated_period_ns;
+
+  task automatic set_clock_period(real ns);
+    @(negedge clk);
+    period_ns     = ns;
+    clk_period_ns = ns;
+    $display("clk period %0.3f ns from %t", ns, $realtime);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2333,7 +2352,8 @@ module tungsten_msb_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    clk_period_ns = period_ns;
+    clk_period_ns   = period_ns;
+    rated_period_ns = period_ns;
     void'($urandom(seed));
 
     case (test_name)
@@ -2342,9 +2362,10 @@ module tungsten_msb_tb;
       "slots":         watchdog_ns = 200000.0;
       "dr1":           watchdog_ns = 60000.0;
       "idle":          watchdog_ns = 12000.0;
-      "status_pair":   watchdog_ns = 400000.0;
-      "reset_read":    watchdog_ns = 400000.0;
-      "slot_handover": watchdog_ns = 1000000.0;
+      "violations":    watchdog_ns = 80000.0;
+      "reset_clk":     watchdog_ns = 440000.0;
+      "reset_pclk":    watchdog_ns = 840000.0;
+      "disable":       watchdog_ns = 2040000.0;
       default:         watchdog_ns = 40000.0;
     endcase
 
@@ -2354,8 +2375,7 @@ module tungsten_msb_tb;
 
     case (test_name)
       "workload", "random", "slots", "dr1", "reset_clk", "reset_pclk", "apb",
-      "violations", "zero", "disable", "bound", "idle", "oversize", "status_pair",
-      "reset_read", "slot_handover":
+      "violations", "zero", "disable", "bound", "idle":
         reset_done = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2404,6 +2424,7 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "reset_clk") begin
       test_reset_clk();
+      test_reset_read();
       finish_run();
     end
   end
@@ -2412,6 +2433,10 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "reset_pclk") begin
       test_reset_pclk();
+      test_status_pair();
+      set_clock_period(SLOW_PERIOD_NS);
+      test_status_pair();
+      set_clock_period(rated_period_ns);
       finish_run();
     end
   end
@@ -2428,6 +2453,7 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "violations") begin
       test_violations();
+      test_oversize();
       finish_run();
     end
   end
@@ -2444,6 +2470,10 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "disable") begin
       test_disable();
+      test_slot_handover();
+      set_clock_period(SLOW_PERIOD_NS);
+      test_slot_handover();
+      set_clock_period(rated_period_ns);
       finish_run();
     end
   end
@@ -2460,38 +2490,6 @@ module tungsten_msb_tb;
     wait (reset_done);
     if (test_name == "idle") begin
       test_idle();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (reset_done);
-    if (test_name == "oversize") begin
-      test_oversize();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (reset_done);
-    if (test_name == "status_pair") begin
-      test_status_pair();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (reset_done);
-    if (test_name == "reset_read") begin
-      test_reset_read();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (reset_done);
-    if (test_name == "slot_handover") begin
-      test_slot_handover();
       finish_run();
     end
   end

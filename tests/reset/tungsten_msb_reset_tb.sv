@@ -14,7 +14,7 @@ module tungsten_msb_reset_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE  = 3.137;
 
-  localparam int  RESET_PCLK_CYCLES = 5;
+  localparam int  RESET_PCLK_CYCLES = 6;
   localparam int  HOLD_PCLK_CYCLES  = 20;
   localparam int  TAIL_PCLK_CYCLES  = 30;
 
