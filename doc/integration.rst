@@ -43,7 +43,8 @@ Specification, section 3.4. It must synchronize ``apb_launch_enable`` into
 stop the block itself: every allocated workgroup completes and drains.
 
 To change the slot size, software clears CTRL.ENABLE, waits until
-STATUS.EMPTY reads 1, writes SLOT_SIZE, reads STATUS until UNITS_IN_USE
+STATUS.EMPTY reads 1, writes SLOT_SIZE and writes it again if it ends in
+``pslverr``, reads STATUS until UNITS_IN_USE
 shows the new value, and sets ENABLE again. The launcher's window must then
 use the new SLOTS.
 

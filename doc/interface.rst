@@ -166,7 +166,7 @@ counted in DROP_COUNT. It has no other effect.
 Case                                        Outcome
 ==========================================  ===================================
 Descriptor, tag outside the window          Dropped and counted
-Descriptor, tag already allocated           Dropped and counted
+Descriptor, tag already allocated           Dropped and counted (section 7)
 Descriptor, oversized                       Allocated with TOTAL = 0 and
                                             VC = PC = 0, and counted in
                                             OVERSIZE_COUNT
@@ -210,7 +210,7 @@ be seen at the ports, so an assertion in the RTL checks every uncontended
 beat.
 
 At the ports, the first beat of a meshlet is valid at most 20 cycles after
-the transfer of its completing write, when that write is the only one in
+the transfer of its completing write (its descriptor when TOTAL is 0), when that write is the only one in
 flight, every earlier meshlet has been released and ``pa_ready`` is high.
 The path holds at least 11 registers, so the first beat never comes
 earlier than 11 cycles.
@@ -247,13 +247,14 @@ Address  Name             Access  Fields
 0x18     OVERSIZE_COUNT   RO      Oversized descriptors (section 3.5)
 =======  ===============  ======  ==========================================
 
-An access to any other address completes with ``pslverr``, and a write to
-a read-only register completes with ``pslverr`` and changes nothing. Reads
+An access to any other address completes with ``pslverr`` and changes
+nothing, and a write to a read-only register completes with ``pslverr``
+and changes nothing. Reads
 return 0 in unused bits. Counters are 32 bits wide and wrap.
 
 CTRL and SLOT_SIZE complete with no wait state. A write to SLOT_SIZE
-completes with ``pslverr`` and is not stored when the value is outside 4
-to 64, when ENABLE is 1, or when the EMPTY flag, synchronized into
+completes with ``pslverr`` and is not stored when the 32-bit write data is
+outside 4 to 64, when ENABLE is 1, or when the EMPTY flag, synchronized into
 ``pclk``, is 0.
 
 STATUS and the counters live in the ``clk`` domain. A read of one of them
@@ -330,8 +331,8 @@ Release read against a queued write              Cannot meet on one word: a
 Descriptors on several ports in one cycle        All are allocated, one per
                                                  cycle. The slot each gets is
                                                  free and not visible.
-Two descriptors of one tag on two ports          One is allocated and the other
-                                                 is dropped and counted. Which
+Two descriptors of one tag while it is           One is allocated and the other
+outstanding                                      is dropped and counted, which
                                                  one is free.
 Word arrives before its descriptor is allocated  Waits (section 3.5)
 APB read against a counter update                Either value (section 5)

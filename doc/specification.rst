@@ -35,7 +35,7 @@ Clock ``pclk``                            10 ns, asynchronous to ``clk``
 Write ports                               4 x 128 bits per cycle
 Release port                              512 bits per cycle
 Capacity                                  4,096 words of 128 bits
-Slots                                     4 to 16, 64 to 4,096 words each
+Slots                                     1 to 16, 256 to 4,096 words each
 Tags                                      128, consecutive modulo 128
 Release latency                           5 cycles (limit 7)
 Reference meshlet rate                    at most 210 cycles per meshlet
