@@ -30,7 +30,10 @@ SDC             Constraints for the modes ``func`` and ``shift``
 ``clk`` runs at up to 1.05 GHz and ``pclk`` at up to 100 MHz. The two are
 asynchronous, and every crossing between them is inside the block. Both
 resets are asynchronous at the pin and synchronized inside. They may be
-asserted independently. The effect of each is given in the Interface
+asserted independently. Whenever both are low at once, as at power-on,
+they must stay low together for at least six rising edges of each clock,
+because the handshakes between the two domains are cleared only while both
+domains are in reset. The effect of each reset is given in the Interface
 Specification, section 6. A reset of ``clk`` alone is a cluster reset for
 the launcher, which must restart at tag 0.
 

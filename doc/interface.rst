@@ -263,8 +263,11 @@ holding register and acknowledges, and the access completes with wait
 states, typically 3 to 5 ``pclk`` cycles. The value returned is the
 register at one ``clk`` edge between the start of the access and its end.
 Whether an update at that edge is included is free. While ``rst_n`` is
-asserted, or when it is asserted during the wait, the access completes with
-``pslverr`` and returns 0.
+asserted, the access completes with ``pslverr`` and returns 0. So does an
+access during whose wait ``rst_n`` is asserted at least five ``pclk``
+periods before the access would otherwise complete, however short the
+pulse. A later assertion gives either outcome: ``pslverr`` and 0, or the
+register at a ``clk`` edge before the reset.
 
 SLOTS is ``floor(64/UNITS_IN_USE)``, 5 at the reset value. EMPTY is 1 when
 no workgroup is allocated, no word is held in the block and no beat waits
@@ -274,10 +277,14 @@ is the release tag R.
 ``apb_launch_enable`` is ENABLE, driven from its register and low while
 ``presetn`` is asserted. The block itself never refuses a descriptor:
 disabling stops launches at the launcher, and every allocated workgroup
-completes and drains. The slot size in use is loaded from SLOT_SIZE in
-every ``clk`` cycle in which ENABLED is 0 and EMPTY is 1, and while
-``rst_n`` is asserted. It therefore never changes while a workgroup is
-allocated.
+completes and drains. While ENABLED is 0 and EMPTY is 1, and while
+``rst_n`` is asserted, the ``clk`` domain fetches SLOT_SIZE again and
+again and loads UNITS_IN_USE and SLOTS together, so STATUS never shows
+the size of one fetch beside the SLOTS of another. In that state
+UNITS_IN_USE shows a SLOT_SIZE write within five ``pclk`` and eight
+``clk`` periods. The slot size in use never changes while a
+workgroup is allocated. After a power-on reset it is 12 until the first
+fetch.
 
 6 Resets
 ========
@@ -293,7 +300,10 @@ pin of its domain is low, because ``wrN_ready``, ``pa_valid`` and
 While ``rst_n`` is low, ``wrN_ready`` and ``pa_valid`` are 0. Every tag is
 made invalid, the release tag returns to 0, queued words and beats are
 discarded, and the counters return to 0. The APB configuration keeps its
-values. STATUS and counter reads complete with ``pslverr``. A meshlet
+values. STATUS and counter reads complete with ``pslverr``, as section 5
+gives, and a read whose setup phase starts within four ``pclk`` periods
+and eight ``clk`` periods after ``rst_n`` rises may also end in
+``pslverr``. A meshlet
 whose last beat had not been accepted is lost, and primitive assembly must
 discard its partial beats.
 

@@ -243,21 +243,33 @@ to the slot counters in the next cycle.
 
 ``clk`` and ``pclk`` are asynchronous. The configuration registers live in
 the ``pclk`` domain. ENABLE reaches the ``clk`` domain through a
-two-flop synchronizer. The slot size is copied into the ``clk`` domain only
-while the buffer is disabled and empty, when the register cannot change
-without a ``pslverr``, so the copy is a qualified crossing. STATUS and the
-counters live in the ``clk`` domain and are read through a toggle request
-and acknowledge, each through a two-flop synchronizer, with the value held
-in a register that ``pclk`` samples only after the acknowledge. EMPTY and
-the ``clk`` reset state cross into ``pclk`` through two-flop synchronizers.
-The slices use ``clk`` alone.
+two-flop synchronizer. While the buffer is disabled and empty, or in
+reset, the ``clk`` domain asks for the slot size with a toggle request.
+``pclk`` answers by copying SLOT_SIZE and its slot count into a holding
+register and toggling an acknowledge, and ``clk`` loads the size and the
+count together once the acknowledge has passed its two-flop synchronizer.
+The holding register changes only in answer to a request, so it is stable
+whenever ``clk`` samples it, and the copy is a qualified crossing. STATUS
+and the counters live in the ``clk`` domain and are read through the same
+scheme in the other direction, with the value held in a register that
+``pclk`` samples only after the acknowledge. EMPTY and the reset state of
+each domain cross through two-flop synchronizers. The slices use ``clk``
+alone.
+
+A reset of one domain never moves a handshake. The request toggles are
+cleared only while both domains are in reset, the acknowledges follow the
+synchronized requests, and the synchronizers of requests and acknowledges
+have no reset. A holding register therefore changes only in answer to a
+request. A request served while ``rst_n`` is asserted, or in the four
+cycles after it, is answered invalid, so that the read ends in
+``pslverr``.
 
 Each reset is synchronized by its own two-flop synchronizer, which asserts
 with the pin and releases on the clock. The logic uses the synchronized
 reset synchronously, because ASAP7 has no scan flop with an asynchronous
 reset. Only the synchronizer flops with an asynchronous clear are left out
-of scan: the two stages of each reset synchronizer and of the two ``clk``
-synchronizers of ENABLE and of the counter request, eight flops in all.
+of scan: the two stages of each reset synchronizer and of the ``clk``
+synchronizer of ENABLE, six flops in all.
 Every clock gate enable includes its domain's reset, so that the
 synchronous reset always sees clock edges, and the ingress gates open on
 ``wrN_valid``. ``wrN_ready``, ``pa_valid`` and ``apb_pready`` are gated by
@@ -284,9 +296,13 @@ The idle figure rests on the gates closing. The ports are idle while no
 write and no beat is presented, no APB access is under way, both reset pins
 are high and the buffer is enabled. Once they are idle and no workgroup is
 allocated, every unit's gate enable is low within 4 ``clk`` cycles and stays
-low, and no gated clock pulses, until the ports are busy again. While the
-buffer is disabled and empty, the ``clk`` gate of the APB block stays open,
-because the slot size is copied in every such cycle.
+low, and no gated clock pulses, until the ports are busy again. The two
+gates of the APB block may first finish a slot size request that was in
+flight when the block was enabled, which takes at most five ``pclk`` and
+eight ``clk`` periods more. While the
+buffer is disabled and empty, the ``clk`` gate of the APB block opens for
+one cycle in each slot size request, which takes about three ``pclk``
+cycles.
 
 Every gate enable is high at each edge of its clock from the second edge at
 which its domain's reset pin is seen low to the second edge at which it is
