@@ -70,6 +70,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Design repair ahead of the routes may shrink a buffer of the stitched
+# scan_en tree, which functional mode holds at 0 (run T20 was left with a
+# trunk buffer of BUFx2, and its loads missed the slew limit). Each one
+# smaller than the stitch made it goes back to that size, free to move.
+# Buffers that repair made larger stay.
+set restored 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_en_l([0-9]+)_[0-9]+$} [$inst getName] -> level]} {
+    continue
+  }
+  set planned [expr {$level == 0 ? $scan_en_buffer : $scan_en_trunk_buffer}]
+  regexp {^BUFx([0-9]+)} $planned -> planned_drive
+  if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive < $planned_drive} {
+    replace_cell [$inst getName] $planned
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco $stage: $restored scan_en buffers restored to their stitched size"
+
 global_route -start_incremental
 set port_nets [get_nets -of_objects [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk pclk scan_en}]]]
 set held_nets [concat [get_nets $scan_en_nets] $port_nets]
