@@ -53,6 +53,11 @@ mutant_expect_failure = if $(1) > $(MUTANT_CASE_DIR)/$(2).out 2>&1; then \
 mutant_case = python3 tests/mutants/internal_bench.py --build '$(INTERNAL_BUILD) --no-assert' \
   --list $(2) --work $(MUTANT_CASE_DIR)/$(4) --patch $(MUTANT_CASES)/$(1).patch --runs '$(3)'
 
+# A survivor that only an RTL assertion answers runs with the assertions
+# $(call asserted_case,PATCH,LIST,RUN,WORK)
+asserted_case = python3 tests/mutants/internal_bench.py --build '$(INTERNAL_BUILD)' \
+  --list $(2) --work $(MUTANT_CASE_DIR)/$(4) --patch $(MUTANT_CASES)/$(1).patch --runs '$(3)'
+
 internal-cases:
 	@mkdir -p $(MUTANT_CASE_DIR)
 	@$(call mutant_expect_failure,$(call mutant_case,gate_held_open,tb/internal/internal.f,+test=idle,gate_held_open),gate_held_open,clock gate .*u_bank[0-3]\.u_gate\.u_icg.* enabled [0-9]+ cycles after the ports fell quiet)
@@ -65,6 +70,7 @@ internal-cases:
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/internal/internal.f,+test=slots,arbiter_fixed_order),arbiter_fixed_order,input [0-3] waited for 4 grants of bank [0-3] to other inputs)
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/bench.f,+test=slots,arbiter_fixed_order_ports),arbiter_fixed_order_ports,port [0-3] stalled [0-9]+ cycles in a row)
 	@$(call mutant_expect_failure,$(call mutant_case,header_every_beat,tb/bench.f,+test=workload,header_every_beat),header_every_beat,beat [0-9]+ of tag [0-9]+ .* has header [0-9a-f]+, expected)
+	@$(call mutant_expect_failure,$(call asserted_case,after_reset_window,tb/bench.f,+test=reset_clk,after_reset_window),after_reset_window,read served within four cycles of a clk reset answered valid)
 
 # =============================================================================
 # Proofs

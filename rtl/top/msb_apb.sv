@@ -489,16 +489,26 @@ module msb_apb
   // The holding register and its flag must not move between the pclk edge
   // that first sees the acknowledge and the capture
   a_holding_stable: assert property (@(posedge pclk) disable iff (!pclk_rst_n)
-    capture |-> $stable(holding_data_q) && $stable(holding_valid_q)
-                && $past($stable(holding_data_q)) && $past($stable(holding_valid_q)))
+    !(capture && (holding_data_q != $past(holding_data_q) || holding_valid_q != $past(holding_valid_q)
+                  || $past(holding_data_q) != $past(holding_data_q, 2)
+                  || $past(holding_valid_q) != $past(holding_valid_q, 2))))
     else $error("holding register changed between the acknowledge and the capture");
+
+  // A request served in a clk reset or in the four cycles after it is
+  // answered invalid
+  a_served_after_reset: assert property (@(posedge clk)
+    !($past(serve) === 1'b1 && holding_valid_q === 1'b1
+      && (!$past(clk_rst_n) || !$past(clk_rst_n, 2) || !$past(clk_rst_n, 3)
+          || !$past(clk_rst_n, 4) || !$past(clk_rst_n, 5))))
+    else $error("read served within four cycles of a clk reset answered valid");
 
   // The slot size in use is loaded only from a pclk value that has held for
   // the two edges of a synchronizer
   a_slot_size_settled: assert property (@(posedge clk) disable iff (!clk_rst_n)
-    (size_arrived && load_slot)
-      |-> $stable(size_units_hold_q) && $past($stable(size_units_hold_q))
-          && $stable(size_slots_hold_q) && $past($stable(size_slots_hold_q)))
+    !(size_arrived && load_slot
+      && (size_units_hold_q != $past(size_units_hold_q) || size_slots_hold_q != $past(size_slots_hold_q)
+          || $past(size_units_hold_q) != $past(size_units_hold_q, 2)
+          || $past(size_slots_hold_q) != $past(size_slots_hold_q, 2))))
     else $error("slot size loaded from a value that had not settled");
 
 endmodule
