@@ -226,6 +226,7 @@ def view_check(level, arguments, build, signoff, out, work):
          "--spef", str(signoff / level / "parasitics" / "CORNER.spef"), "--sdc", f"constraints/{level}.func.sdc",
          "--block-view", str(build / setting["block_views"]), "--views", str(build / setting["libs"]),
          "--platform", str(build / "platform" / "asap7"), "--standalone", str(out / f"{level}.func.sdc"),
+         "--signoff-sdc", str(signoff / level / "timing" / "func" / "CORNER" / "effective.sdc"),
          "--sta", arguments.sta, "--work", str(report.parent), "--report", str(report)],
         work / "view_check.log")
     copy(report, out / f"{level}_view_check.tsv")

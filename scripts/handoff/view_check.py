@@ -146,6 +146,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--standalone", help="stand-alone SDC whose reference registers are measured too")
+    parser.add_argument("--signoff-sdc", help="SDC that sign-off wrote at each CORNER, whose reference registers "
+                        "the stand-alone ones are held to; default the layout session's own choice")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=2)
@@ -158,6 +160,16 @@ def main():
         if not Path(name).is_file():
             fail(f"{name} is missing")
     standalone = reference_pins(Path(args.standalone)) if args.standalone else {}
+
+    # The registers that sign-off chose at each corner, measured beside the
+    # stand-alone ones
+    signoff_references = {}
+    if args.signoff_sdc:
+        for corner in args.corners:
+            path = Path(args.signoff_sdc.replace("CORNER", corner))
+            if not path.is_file():
+                fail(f"{path} is missing")
+            signoff_references[corner] = reference_pins(path)
     wrapper = args.work / "wrapper.v"
     write_wrapper(args.top, module_ports(args.netlist, args.top), wrapper)
 
@@ -166,7 +178,8 @@ def main():
         if not Path(view).is_file():
             fail(f"{view} is missing")
         run_session(args, corner, "layout", {
-            "CHECK_OTHER_PINS": " ".join(standalone.values()), "CHECK_NETLIST": args.netlist, "CHECK_SPEF": args.spef.replace("CORNER", corner), "CHECK_SDC": args.sdc,
+            "CHECK_OTHER_PINS": " ".join(list(standalone.values()) + list(signoff_references.get(corner, {}).values())),
+            "CHECK_NETLIST": args.netlist, "CHECK_SPEF": args.spef.replace("CORNER", corner), "CHECK_SDC": args.sdc,
             "CHECK_TOP": args.top, "CHECK_MACROS": " ".join(args.macros),
             "CHECK_BLOCK_VIEW": args.block_view or ""})
         references, layout = read_table(args.work / f"{corner}.layout.tsv")
@@ -188,7 +201,7 @@ def main():
     failures = []
     offsets = []
     for corner, (layout, budgeted, viewed, references) in zip(args.corners, results):
-        signed_off = reference_pins(args.work / f"{corner}.layout.sdc")
+        signed_off = signoff_references.get(corner) or reference_pins(args.work / f"{corner}.layout.sdc")
         for clock, pin in sorted(standalone.items()):
             if clock not in signed_off:
                 fail(f"no budget on {clock} at {corner}")
