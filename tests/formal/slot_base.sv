@@ -90,8 +90,8 @@ module slot_base_proof
   logic                                       allocator_busy;
 
   logic                                       slot_read;
-  logic [1:0]                                 clk_edges  = '0;
-  logic [1:0]                                 pclk_edges = '0;
+  logic [2:0]                                 clk_edges  = '0;
+  logic [2:0]                                 pclk_edges = '0;
 
   // Resets and the empty flag, as the top level builds them
   msb_reset_sync u_clk_reset (
@@ -124,16 +124,20 @@ module slot_base_proof
     .*
   );
 
-  // Power-on reset: both pins low until each clock has risen three times
+  // Power-on reset: both pins low together until pclk has risen six times
+  // and clk six times after that. The clocks here are free and may stall,
+  // so the order stands in for the Integration Notes' six edges of each
+  // clock, which with running clocks let a slot size answer given in reset
+  // reach clk before either pin rises.
   always_ff @(posedge clk) begin
-    if (clk_edges != 2'd3) begin
-      clk_edges <= clk_edges + 2'd1;
+    if (clk_edges != 3'd6 && pclk_edges == 3'd6) begin
+      clk_edges <= clk_edges + 3'd1;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (pclk_edges != 2'd3) begin
-      pclk_edges <= pclk_edges + 2'd1;
+    if (pclk_edges != 3'd6) begin
+      pclk_edges <= pclk_edges + 3'd1;
     end
   end
 
@@ -147,13 +151,13 @@ module slot_base_proof
   end
 
   always_comb begin
-    if (clk_edges != 2'd3 || pclk_edges != 2'd3) begin
+    if (clk_edges != 3'd6 || pclk_edges != 3'd6) begin
       proof_reset: assume (!rst_n && !presetn);
     end
 
     // The block is empty only with every slot free (proof slot_owner). The
     // mutant holds bit 2 of this base at 1.
-    if (clk_edges == 2'd3 && pclk_edges == 2'd3) begin
+    if (clk_edges == 3'd6 && pclk_edges == 3'd6) begin
       proof_premise: assume (!empty || u_slot_allocator.slot_allocated == '0);
       proof_base: assert (!slot_read || slot_base_units[SLOT][2]);
     end
