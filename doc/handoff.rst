@@ -11,13 +11,12 @@ Tungsten-MSB Hand-off Notes
 
 Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
-``fakeram7_128x64`` macros. The signed-off layouts are those of top run T18
-and slice run R9, built from the flow of commit e3feef6, which later
-commits leave unchanged. They are released as release 1.1, commit
-8aac099, in which the top is signed off with slice views written from the
+``fakeram7_128x64`` macros. The signed-off layouts are those of top run T21
+and slice run R9. The top is signed off with slice views written from the
 slice's sign-off parasitics, and the package carries those views (section
-1.1). Release 1.0, commit cf14afc, holds the same layouts with slice views
-from the flow's extraction. Every figure below names the run that made it.
+1.1). Releases 1.1 (commit 8aac099) and 1.0 (commit cf14afc) hold the top's
+RTL before the mend of its slot allocator and APB block and the layout of
+top run T18. Every figure below names the run that made it.
 Figures that rest on the typical-only SRAM views are estimates (section
 6).
 
@@ -88,7 +87,8 @@ The package has the following limits:
 * The stand-alone SDC of each mode names one reference register for each
   clock, chosen with all three corners loaded, while sign-off chooses one
   at each corner (section 2.3). At every corner the chosen register's
-  clock arrives within 1.3 ps of the sign-off's.
+  clock arrives within 0.5 ps of the sign-off's on ``clk`` and within
+  1.0 ps on ``pclk``.
 * The views are of the functional mode only. Shift mode is timed from the
   netlists and SPEF with ``LEVEL.shift.sdc``.
 
@@ -141,24 +141,24 @@ Sign-off counts every port budget from the clock arrival at one register,
 the register whose arrival lies nearest the mean arrival over the top's
 own registers. The slices count as blocks and their registers are left
 out of the mean. The register is chosen again at each corner after the
-clock tree. The registers that the top's sign-off chose in run T18 are
+clock tree. The registers that the top's sign-off chose in run T21 are
 listed below with the mean arrivals. Both are the same in the two modes.
 
 ======  =====  =========================================================  =========
 Corner  Clock  Reference clock pin                                        Mean (ps)
 ======  =====  =========================================================  =========
-SS      clk    ``u_output_stage.fifo_entry[6][320]$_DFFE_PP_/CLK``        367.9
-TT      clk    ``u_ingress_port3.fifo_entry[0][86]$_DFFE_PP_/CLK``        275.1
-FF      clk    ``u_output_stage.fifo_entry[4][445]$_DFFE_PP_/CLK``        222.8
-SS      pclk   ``u_apb.read_data_q[21]$_DFFE_PP_/CLK``                    107.7
-TT      pclk   ``u_apb.read_data_q[26]$_DFFE_PP_/CLK``                    80.0
-FF      pclk   ``u_apb.read_data_q[16]$_DFFE_PP_/CLK``                    64.2
+SS      clk    ``u_output_stage.fifo_entry[1][404]$_DFFE_PP_/CLK``        345.8
+TT      clk    ``u_output_stage.return_header[53]$_DFFE_PP_/CLK``         259.5
+FF      clk    ``u_output_stage.fifo_entry[6][83]$_DFFE_PP_/CLK``         211.4
+SS      pclk   ``u_apb.read_data_q[23]$_DFFE_PP_/CLK``                    110.0
+TT      pclk   ``u_apb.read_select_q[0]$_DFFE_PP_/CLK``                   81.6
+FF      pclk   ``u_apb.slot_size_q[5]$_DFFE_PP_/CLK``                     65.5
 ======  =====  =========================================================  =========
 
 The mean arrival of ``clk`` is the insertion delay that the cluster's clock
-tree sees behind the block's ``clk`` pin. Every one of the 1,210 registers
-on ``clk`` port paths clocks within 12.7 ps of the mean at every corner,
-against a limit of 47.6 ps (top sign-off, run T18).
+tree sees behind the block's ``clk`` pin. Every one of the 1,211 registers
+on ``clk`` port paths clocks within 27.3 ps of the mean at every corner,
+against a limit of 47.6 ps (top sign-off, run T21).
 
 2.4 Slice clock latency
 -----------------------
@@ -166,25 +166,24 @@ against a limit of 47.6 ps (top sign-off, run T18).
 The slices stay on the top's clock tree as sinks. Their Liberty views
 carry the insertion delay of the routed slice as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the top's tree balances each slice clock
-pin to the maximum. The figures of run T18 with the slice's sign-off
-views of commit b2958fe, from the clock summary of the package, are
-summarized below.
+pin to the maximum. The figures of run T21 with the slice's sign-off
+views, from the clock summary of the package, are summarized below.
 
 ======  ==================  ==================  ==========================
 Corner  View latency (ps)   Slice mean (ps)     Slice pin plus view
                                                 maximum, less the top's
                                                 mean (ps)
 ======  ==================  ==================  ==========================
-SS      145 to 228          212.0               +13.4 to +18.8
-TT      106 to 176          157.6               +17.1 to +22.2
-FF      82 to 147           127.7               +19.5 to +24.6
+SS      144 to 226          212.0               +41.3 to +45.3
+TT      105 to 174          157.6               +34.2 to +40.4
+FF      82 to 147           127.7               +30.7 to +38.1
 ======  ==================  ==================  ==========================
 
 The slice mean is the mean arrival over the slice's own 4,770 registers in
 its sign-off on the layout of run R9. The two ``fakeram7_128x64`` macros
-join the tree above the clock gates. In run T18 they see their edge 107 to
-114 ps before the mean arrival of the top's registers at SS, 69 to 76 ps
-at TT and 48 to 54 ps at FF, midway between early and late, by the macro
+join the tree above the clock gates. In run T21 they see their edge 107 to
+113 ps before the mean arrival of the top's registers at SS, 67 to 73 ps
+at TT and 45 to 51 ps at FF, midway between early and late, by the macro
 table of the clock summary. Sign-off times the macros' own paths with
 those arrivals.
 
@@ -229,8 +228,8 @@ The power at full load comes from the reference workload (run
 ================================  ==========  ================================
 Item                              Power       Source
 ================================  ==========  ================================
-``tungsten_msb``, total           212.0 mW    Top sign-off, run T18
-Top's own standard cells          29.0 mW     Top sign-off, run T18
+``tungsten_msb``, total           211.0 mW    Top sign-off, run T21
+Top's own standard cells          28.0 mW     Total less slices and macros
 Four slices                       174.1 mW    43.5 mW each, slice sign-off
 Two ``fakeram7_128x64``           8.9 mW      Top sign-off, run T18
 ``msb_slice``, total              43.5 mW     Slice sign-off, run R9
@@ -239,9 +238,9 @@ Eight ``fakeram_256x64``          38.3 mW     Slice sign-off, run R9
 ================================  ==========  ================================
 
 Idle power was measured by ``make idle-power`` on the routed netlists of
-runs T18 and R9 with their parasitics, over the load and idle windows of
-the testbench's run ``test=idle``. The standard cells draw 60.05 mW at
-load and 1.43 mW at idle, which is 2.4% against the limit of 15%. The
+runs T21 and R9 with their parasitics, over the load and idle windows of
+the testbench's run ``test=idle``. The standard cells draw 58.84 mW at
+load and 1.39 mW at idle, which is 2.4% against the limit of 15%. The
 macros, read from their Liberty alone, draw 100.9 mW at load and 100.5 mW
 at idle, so their power barely falls when the block is idle.
 
@@ -252,8 +251,8 @@ slice.
 ================  ====  ====  =======  ============================  ===
 Level             Rail  Drop  mV       Worst point                   Run
 ================  ====  ====  =======  ============================  ===
-``tungsten_msb``  VDD   1.74  12.1     ``u_release_table`` macro     T18
-``tungsten_msb``  VSS   1.89  13.2     Feed node of ``u_slice1``     T18
+``tungsten_msb``  VDD   1.73  12.1     ``u_release_table`` macro     T21
+``tungsten_msb``  VSS   1.89  13.2     Feed node of ``u_slice1``     T21
 ``msb_slice``     VDD   0.36  2.5      ``clkbuf_macro_5``            R9
 ``msb_slice``     VSS   0.34  2.4      ``clkbuf_macro_5``            R9
 ================  ====  ====  =======  ============================  ===
@@ -275,17 +274,17 @@ netlists are listed below, as traced by ``make scan-shift-top``.
 ===========  =====  ===========  =========================================
 Chains       Clock  Flops each   Place
 ===========  =====  ===========  =========================================
-0 to 10      clk    915          Top
-11           clk    913          Top
-12           pclk   53           Top, APB block
+0 to 10      clk    916          Top
+11           clk    909          Top
+12           pclk   68           Top, APB block
 13 to 36     clk    795          Chain 13 + 6s + c is chain c of slice s
 ===========  =====  ===========  =========================================
 
-The chains hold 30,111 flops, and no chain mixes clocks or holds more than
-1,000 flops. Every chain inverts its data between ``scan_in`` and
-``scan_out``. The scan pins lie on the south edge (Top-Level Floorplan,
+The chains hold 30,133 flops, and no chain mixes clocks or holds more than
+1,000 flops. Chains 11 and 13 to 36 invert their data between ``scan_in``
+and ``scan_out``, and the others do not. The scan pins lie on the south edge (Top-Level Floorplan,
 section 6). The shift check drove all 37 chains through the routed
-netlists of runs T18 and R9 and found no wrong bit.
+netlists of runs T21 and R9 and found no wrong bit.
 
 4.2 Shift and capture
 ---------------------
@@ -302,8 +301,8 @@ The test mode is set by ``scan_en`` alone, as follows:
   tester must keep ``scan_en`` stable for a whole 10 ns shift cycle on each
   side of a capture.
 
-In the shift mode of run T18 the worst setup slack is +1,685.6 ps at SS
-and the worst hold slack +8.2 ps at FF. The slice's sign-off of run R9
+In the shift mode of run T21 the worst setup slack is +1,692.5 ps at SS
+and the worst hold slack +7.4 ps at FF. The slice's sign-off of run R9
 gives +5,733.0 ps of setup in the shift mode. The equivalence checks of
 sign-off compare the netlists with ``scan_en`` at 0 only.
 
@@ -339,7 +338,7 @@ patterns, and the SRAMs have no memory test.
 4.4 Flops without scan
 ----------------------
 
-The shift check reports eight flops without scan. Each is a stage of a
+The shift check reports six flops without scan. Each is a stage of a
 two-flop synchronizer with an asynchronous clear, which ASAP7 offers in no
 scan flop. They are listed below.
 
@@ -349,11 +348,11 @@ Synchronizer, stages 1 and 2           Clock  Synchronizes
 ``u_clk_reset.u_sync``                 clk    ``rst_n``
 ``u_pclk_reset.u_sync``                pclk   ``presetn``
 ``u_apb.u_sync_enable``                clk    CTRL.ENABLE into ``clk``
-``u_apb.u_sync_request``               clk    Counter read request
 =====================================  =====  ================================
 
-The three synchronizers into ``pclk`` have no clear and are scanned on
-chain 12. No chain ends on a synchronizer's first stage.
+The other synchronizers of the APB block have no clear. The four into
+``pclk`` are scanned on chain 12, and the three into ``clk`` on the top's
+``clk`` chains. No chain ends on a synchronizer's first stage.
 
 4.5 Chain order
 ---------------
@@ -390,7 +389,7 @@ While low           ``wrN_ready`` and ``pa_valid`` are 0,  ``apb_pready`` and
 Release             Pin high a setup time before edge k,   Pin high a setup time before edge
                     ``wrN_ready`` high after edge k+1,     k, an access whose setup phase
                     first transfer at edge k+2             starts after edge k+1 is served
-Other domain        APB configuration is kept              ``clk`` domain drains, then takes
+Other domain        APB configuration is kept              ``clk`` domain drains, then fetches
                                                            the slot size of 768 words
 Slices              Enter and leave reset one edge after   Not affected
                     the top
@@ -399,8 +398,12 @@ Slices              Enter and leave reset one edge after   Not affected
 After ``rst_n`` the launcher must restart at tag 0 with no workgroup
 outstanding (Interface Specification, section 3.4). The full effect of
 each reset is given in the Interface Specification, section 6. No minimum
-pulse width is specified. The testbench's power-on reset holds both pins
-low over three rising edges of ``pclk``.
+pulse width is specified for a reset alone. Whenever both pins are low at
+once, as at power-on, they must stay low together for at least six rising
+edges of each clock, because the request toggles of the crossings are
+cleared only while both domains are in reset (Integration Notes, section
+2). The testbench's power-on reset holds both pins low for six rising
+edges of each clock.
 
 5.2 Crossings
 -------------
@@ -408,24 +411,31 @@ low over three rising edges of ``pclk``.
 Every crossing between ``clk`` and ``pclk`` lies inside the block. In the
 functional mode each is bounded to 952 ps without clock latency, and its
 hold is not checked. The crossings that the top's sign-off found in run
-T18 are listed below by entry of its configuration, 145 in all.
+T21 are listed below by entry of its configuration, 153 in all.
 
 ============  ======================================  =====  ================================
 Scheme        From                                    Count  Rule
 ============  ======================================  =====  ================================
-Synchronizer  ``u_apb.ack_toggle_q``,                 4      Read request and acknowledge,
-              ``u_apb.request_toggle_q``,                    ENABLE and EMPTY, each through
-              ``u_apb.ctrl_enable_q``,                       two flops
+Synchronizer  ``u_apb.ack_toggle_q``,                 6      Requests and acknowledges of the
+              ``u_apb.request_toggle_q``,                    reads and of the slot size,
+              ``u_apb.size_ack_q``,                          ENABLE and EMPTY, each through
+              ``u_apb.size_request_q``,                      two flops
+              ``u_apb.ctrl_enable_q``,
               ``u_apb.empty_q``
 Reset         ``presetn``                             2      Through ``u_pclk_reset``
 Reset         ``rst_n``                               2      Through ``u_clk_reset``
-Reset         ``u_clk_reset.u_sync.sync_stage2``      1      Clears the ``clk`` synchronizers,
-                                                             flags the ``clk`` reset to APB
-Qualified     ``u_apb.slot_size_q``                   7      Loaded only while disabled and
-                                                             empty
-Qualified     ``u_apb.read_select_q``                 96     Held for the whole access
-Qualified     ``u_apb.holding_data_q``,               33     Read only after the synchronized
-              ``u_apb.holding_valid_q``                      acknowledge
+Reset         ``u_clk_reset.u_sync.sync_stage2``      1      Flags the ``clk`` reset to
+                                                             ``pclk``
+Reset         ``u_pclk_reset.u_sync.sync_stage2``     1      Flags the ``pclk`` reset to
+                                                             ``clk``
+Qualified     ``u_apb.size_units_hold_q``,            12     Changes only for a request, read
+              ``u_apb.size_slots_hold_q``                    after the synchronized
+                                                             acknowledge
+Qualified     ``u_apb.read_select_q``                 96     Changes only as the request
+                                                             toggles
+Qualified     ``u_apb.holding_data_q``,               33     Changes only for a request, read
+              ``u_apb.holding_valid_q``                      after the synchronized
+                                                             acknowledge
 ============  ======================================  =====  ================================
 
 The crossing check judges structure only. Gray coding, pulse widths and
@@ -456,28 +466,30 @@ left out.
 
 The sign-off DRC deck checks a fifth of the 10 um windows of the die in
 each draw, 287 of the top's 1,431 and 36 of the slice's 171. Twenty-one
-draws of the slice of run R9 checked 116 of its windows together, and 26
-draws of the top of run T18 checked 1,259 (Runs R9 and T18: DRC Draws and
-Coverage, section 2). The other 55 windows of the slice and 172 of the
-top were not checked. No draw found a violation. Markers in rules that the
-kit's stock blocks also break are not judged (216,663 markers in 16 rules
+draws of the slice of run R9 checked 116 of its windows together (Runs R9
+and T18: DRC Draws and Coverage, section 2). The top of run T21 was
+checked in the sign-off draw alone, 287 windows. The 26 draws of run T18,
+1,259 windows, were of the earlier layout. The other 55 windows of the
+slice and 1,144 of the top of run T21 were not checked. No draw found a
+violation. Markers in rules that the
+kit's stock blocks also break are not judged (200,575 markers in 15 rules
 at the top and 15,150 in 10 rules in the slice, in the sign-off runs).
 
 ASAP7 has no LVS deck in the kit. The LVS check traces the metal and vias
 of the GDS to every cell pin, supplies included, and extracts no device.
-In run T18 it found no short, no open among 46,152 nets and no unlabelled
+In run T21 it found no short, no open among 47,327 nets and no unlabelled
 port among 1,346. At the top each slice is traced to its pins and is
 checked inside by its own run. What the checks left out is listed below.
 
 ===================  ==================================================
 Check                Not checked
 ===================  ==================================================
-DRC                  The 55 slice windows and 172 top windows that no
+DRC                  The 55 slice windows and 1,144 top windows that no
                      draw checked, and the inside of the macros, which
                      have no layout
 LVS                  Devices, and the inside of the macros
 Antenna              Everything, since the kit has no antenna rules
-Equivalence          Scan mode, and 32 of 36,262 compare points at the
+Equivalence          Scan mode, and 31 of 36,322 compare points at the
                      top rest on 20,000 random cycles, not on a proof
 Drop                 Package and bump resistance, and dynamic drop
 Timing               Paths across the slice boundary flat, since the top

@@ -293,8 +293,9 @@ both figures are estimates.
 
 The last row is the dense grid, a variant of the flow (``TOP_GRID=dense``)
 that adds one M8 and M9 pair between each two of the grid above, for
-bumps at 60 um. Its layout, run T19, passed the whole sign-off, but the
-released layout is run T18 (Supply Pitch Study of the Top, section 4).
+bumps at 60 um. Its layout, run T19, a variant of run T18, passed the
+whole sign-off, but the released layout is run T21, which has the grid
+above (Supply Pitch Study of the Top, section 4).
 
 8 Clock Tree
 ============

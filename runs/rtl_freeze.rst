@@ -9,13 +9,13 @@ RTL Freeze and Outline Figures
 1 Freeze
 ========
 
-The RTL is frozen at commit 5cccfae, the last commit that changes
-``rtl/``. At that commit both levels pass the testbench, 100% line and
-branch coverage, and the mutant bars over two draws (Test Plan, section
+The RTL was frozen at commit 5cccfae. At that commit both levels pass
+the testbench, 100% line and branch coverage, and the mutant bars over two draws (Test Plan, section
 9), the slice passes every sign-off check but the record of its figures,
 and the top is routed with positive setup and hold slack in the flow. A
 later change to the RTL needs a reason from a report, a review finding or
-a failing test, and is recorded here with it.
+a failing test, and is recorded in section 4 with it. The areas of
+section 2 are those of the freeze.
 
 2 Measured Areas
 ================
@@ -62,6 +62,19 @@ Files    Change                               Reason
 slice    The slice assertions also wait for   The top's sign-off gate simulation stopped
          the slice's reset pin                on msb_slice_input.sv:127 at the first
                                               edge from random and all-ones starts
+top      A descriptor with VC or PC above     Run ``test=oversize``: a descriptor with
+         128, or VA or PA above 8, is         VA = 9 never released and held every later
+         oversized whatever its TOTAL         meshlet (Interface Specification, 3.5)
+top      The slot size and SLOTS cross into   Run ``test=status_pair`` read UNITS_IN_USE
+         ``clk`` by a request and             12 beside SLOTS 16, and the assertion
+         acknowledge, from a holding          ``a_slot_size_settled`` found the size
+         register that changes only for a     sampled as it changed (run
+         request, and load at one edge        ``test=slot_handover``)
+top      The read's holding register and its  The assertion ``a_holding_stable`` found
+         flag change only for a request. The  them changed by a ``rst_n`` pulse between
+         request toggles are cleared only     the acknowledge and the capture (run
+         while both domains are in reset      ``test=reset_read``)
 =======  ===================================  ==========================================
 
-Only assertions change, so the synthesized logic is the same.
+The first row changes only assertions, so its synthesized logic is the
+same. The last three are laid out in top run T21 (Top Runs T20 and T21: Mended Top RTL).

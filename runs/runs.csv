@@ -48,3 +48,5 @@ T16,tungsten_msb,top RTL with 12 clk chains,6,final (slice of R9; scan chains by
 T17,tungsten_msb,top RTL with 12 clk chains,6,final (port nets held; sign-off FAIL electrical; layout not kept),-,-,-,-,0,0,-,-,-,hold_cells.rst
 T18,tungsten_msb,top RTL with 12 clk chains,6,final (scan_en buffers held; ECO hold margin 12 ps; sign-off PASS),0,0,52.3,10.2,0,0,7560.2,44056,0.535,hold_cells.rst
 T19,tungsten_msb,top RTL with 12 clk chains,6,final (dense M8 and M9 grid variant of T18 for bumps at 60 um; sign-off PASS),0,0,53.0,11.8,0,0,7566.9,43988,0.535,supply_pitch.rst
+T20,tungsten_msb,mended top RTL without the power-on slot size,6,final (sign-off FAIL electrical on the scan_en trunk; layout not kept),0,0,46.7,11.9,0,0,-,43418,0.535,top_relayout.rst
+T21,tungsten_msb,mended top RTL,6,final (ECO restores scan_en buffer sizes; sign-off PASS),0,0,30.3,11.9,0,0,7588.6,45227,0.535,top_relayout.rst

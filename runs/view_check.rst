@@ -19,8 +19,8 @@ setup, the early one for hold), because the view holds no register. The
 worst setup and hold slack of every bus is compared at SS, TT and FF. A
 view may not read more than 5 ps more optimistic than the layout. The same
 run measures the clock arrival at each reference register of the
-package's stand-alone SDC against the register that sign-off chooses at
-that corner, within 2 ps.
+package's stand-alone SDC against the register that sign-off chose at
+that corner, as its effective SDC names it, within 2 ps.
 
 ``rst_n`` and ``presetn`` carry no port budget, only a maximum delay that
 ignores the clock latency, which a view's recovery arc cannot hold. They
@@ -157,3 +157,26 @@ to the enable of the crossbar's clock gate. The slice's sign-off view
 gives 389.9 ps from the slice's clock pin to that output, against 394.7 ps
 in the view from the flow's extraction. The worst hold path lies inside
 the top and did not move.
+
+6 Run T21
+=========
+
+On the top of run T21 the view check passed 282 checks of budgeted port
+groups at the three corners, the views at most +4.8 ps more optimistic
+than the layout. Its first form held the stand-alone SDC's reference
+register to the register that its own layout session picked at each
+corner, which need not be the one that sign-off picked. At TT the two
+lay 2.1 ps apart, and the check failed against its 2 ps. Since then it
+reads the sign-off's choice from the effective SDC that sign-off wrote at
+each corner. The stand-alone registers then arrive within the figures
+below, in ps, of the sign-off's.
+
+================  ======  ======  ======
+Level and clock   SS      TT      FF
+================  ======  ======  ======
+Top, ``clk``      +0.3    -0.5    +0.2
+Top, ``pclk``     +1.0    0.0     -0.2
+================  ======  ======  ======
+
+The slice's figures of section 4 were measured by the first form and
+were not taken again.
