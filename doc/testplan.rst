@@ -56,8 +56,8 @@ outstanding workgroups and the state of each port.
 2 Runs
 ======
 
-Each run starts with both resets asserted 0.1 ns after time 0 and released
-on their own clocks, and ends with an exact check of every counter and of STATUS
+Each run starts with both resets asserted 0.1 ns after time 0, held for six
+rising edges of each clock and released on their own clocks, and ends with an exact check of every counter and of STATUS
 once the block has drained. The runs are listed below with the rules and
 review findings that they cover. Section numbers refer to the Interface
 Specification, and DR and SR numbers to the Design Review.
@@ -123,20 +123,34 @@ Specification, and DR and SR numbers to the Design Review.
        during a STATUS read and stays low while seven registers are read.
        Before it rises, the launcher presents a new descriptor for tag 0
        and three writes from before the reset (two stale words and a
-       stale descriptor). Traffic then restarts at tag 0.
+       stale descriptor). Traffic then restarts at tag 0. Last, counter
+       and STATUS reads, four at each of 79 offsets, each with a 3-cycle
+       ``rst_n`` pulse placed from the setup phase to past the end of the
+       read, with traffic queued while the pin is low.
      - The STATUS read in flight and every STATUS or counter read with
        ``rst_n`` low complete with ``pslverr`` and 0. CTRL and SLOT_SIZE
        keep their values. The four first transfers complete at edge k+2.
-       The stale writes are dropped and counted (DROP_COUNT = 3).
+       The stale writes are dropped and counted (DROP_COUNT = 3). Each
+       swept read ends in ``pslverr`` with 0 or returns a value that the
+       register held during the access, and both outcomes occur. The RTL
+       assertion ``a_holding_stable`` holds the holding register and its
+       flag still from the acknowledge to the capture.
      - 5, 6, 6.1, DR3, DR5
    * - ``test=reset_pclk``
      - Slot size 16 units and traffic with workgroups partly written,
        then ``presetn`` falls during a STATUS read for about 7 ``pclk``
        cycles.
+       Then, 85 times, a 4-unit workgroup whose beat is held at the PA port,
+       a one-period ``presetn`` pulse and STATUS read back to back, with
+       ``pa_ready`` raised at a cycle swept over 80 ns, and 12 rounds of
+       CTRL, SLOT_SIZE and STATUS back to back at 12 and 64 units. The
+       same again with ``clk`` at 30 ns inside the run.
      - The read does not complete. The first access, started after edge
        k+1, completes with no wait state and reads CTRL = 0. SLOT_SIZE
        reads 12. Allocated workgroups complete, then STATUS shows EMPTY,
-       ENABLED = 0 and 12 units with 5 slots. Traffic then resumes.
+       ENABLED = 0 and 12 units with 5 slots. Traffic then resumes. In
+       the sweeps every STATUS read shows the old or the new size with
+       its own SLOTS.
      - 5, 6, 6.2, DR4, DR5, SR2
    * - ``test=apb``
      - Reset values of all seven registers, CTRL with unused bits,
@@ -156,10 +170,17 @@ Specification, and DR and SR numbers to the Design Review.
        words held back until it has retired, a TOTAL = 0 and a full
        768-word workgroup. Last, a descriptor and a descriptor outside the
        window taken on two ports at one edge.
+       Then, each after a ``clk`` reset, seven descriptors of tag 0 with a
+       count past its field maximum: VC 1 and VA 9 with eight vertex words
+       behind it, VC 129, PC 129, PC 2 with PA 9, and three with TOTAL 0
+       (VC 0 and VA 9, VC 129 and VA 0, PC 0 and PA 9).
      - DROP_COUNT = 35 and OVERSIZE_COUNT = 3 exactly. Each oversize
        descriptor gives one header-only beat, and its late words are
        dropped without a hang. The held workgroup and every later one are
-       intact. Fails unless the two descriptors meet at one edge.
+       intact. Fails unless the two descriptors meet at one edge. Each
+       field-limit descriptor gives one header-only beat within 500
+       cycles, OVERSIZE_COUNT = 1 and every word behind it dropped and
+       counted.
      - 3.2, 3.5, 4, 7, C1, C2
    * - ``test=zero``
      - 20 workgroups with TOTAL = 0 in a row with 5 slots and ``pa_ready``
@@ -178,9 +199,18 @@ Specification, and DR and SR numbers to the Design Review.
        then B's descriptor behind A's words on port 0 with B's words on
        ports 1 to 3, and four more. CTRL.ENABLE is cleared as soon as B's
        descriptor is taken.
+       Then 168 rounds in which CTRL <- 0 and a SLOT_SIZE write from 12 to
+       16 units go back to back, with one descriptor at a cycle swept
+       around them, in three shapes. The same again with ``clk`` at 30 ns
+       inside the run (45 rounds).
      - SLOT_SIZE write refused while B is held. Everything allocated
        completes, EMPTY sets, ``apb_launch_enable`` is low, then a
-       SLOT_SIZE write of 16 succeeds and traffic resumes at 4 slots.
+       SLOT_SIZE write of 16 succeeds and traffic resumes at 4 slots. In
+       the rounds, the late workgroup is released whole, a refused write
+       needs the block busy, and STATUS keeps the old size while a
+       workgroup taken before the write is outstanding and then shows the
+       new one. The RTL assertion ``a_slot_size_settled`` holds the slot
+       size sampled by ``clk`` still for two edges before each load.
      - 3.4, 5, SR2
    * - ``test=bound``
      - Eight single meshlets in an idle block (TOTAL 1 on each port, 5,
@@ -245,6 +275,11 @@ design to.
        unknown (four-state simulator).
      - Signal seen
      - 6, DR2
+   * - Every STATUS read shows SLOTS = floor(64/UNITS_IN_USE) with
+       UNITS_IN_USE from 4 to 64, and every read that ends in
+       ``pslverr`` returns 0.
+     - Value read
+     - 5
    * - CTRL and SLOT_SIZE accesses complete with no wait state. Every APB
        access completes within 64 ``pclk`` cycles.
      - Address and wait states
@@ -438,7 +473,10 @@ checks are listed below.
 
 The gate checker acts only on the units' own gates, whose cell instances
 are named ``u_icg``, because synthesis adds gates of its own for load
-enables. It tells ``clk`` from ``pclk`` by the period of its clock. The
+enables. It tells ``clk`` from ``pclk`` by the instance name, because
+``clk`` may run slower than ``pclk``. The two gates of the APB block get
+the allowance of the Design Specification, section 6, for a slot size
+request in flight, five ``pclk`` and eight ``clk`` periods more. The
 testbench counts the ``clk`` edges since the ports were last busy or a
 workgroup was last allocated in the model, and the checker reads that
 count. The slice checker rebuilds the holding buffers, the words in each
@@ -453,8 +491,12 @@ four inputs request one bank, which shows that the round did saturate it.
 All twelve runs passed on the RTL of this revision in Verilator (``make
 internal-bench``) and in the four-state simulator. The gate checker found
 all 56 gates of the units, and every run checked each of them through its
-power-on reset, and no gate was open more than 1 cycle after the ports fell quiet,
-against the limit of 4. In ``test=slots`` the bank queues were full in
+power-on reset, and every gate closed within its limit. The runs without
+a slot size request in flight when the block was enabled left no gate
+open more than 1 cycle after the ports fell quiet, against the limit of 4.
+In ``test=reset_clk``, ``test=violations``, ``test=reset_pclk`` and
+``test=disable`` the largest closure was 8, 10, 18 and 18 cycles, within
+the APB gates' allowance of 65 cycles at the rated clock. In ``test=slots`` the bank queues were full in
 2,324 cycles, 572 of them with a read, so the full flag is reached, and
 all four inputs requested one bank in 3,642 cycles. No head waited for
 more than 3 grants to other inputs in any run.
@@ -602,7 +644,14 @@ minutes. Stating the invariants for one slot and one recorded tag removes
 that search over the tags.
 
 A proof's power-on reset holds each reset pin low until its clock has
-risen twice (three times for both clocks in ``slot_base``). The proofs of
+risen twice. In ``slot_base`` both pins stay low until ``pclk`` has risen
+six times and ``clk`` six times after that. Its clocks are free and may
+stall, so this order stands in for the six edges of each clock that the
+Integration Notes require. With six edges of each clock counted from time
+0 alone, the proof finds a counterexample in which ``clk`` stalls, a slot
+size answer given in the first ``pclk`` edge of the reset carries the
+register's value from before the reset, and ``clk`` takes it after both
+resets have ended. Running clocks leave no such gap. The proofs of
 the table and of ``slot_owner`` hold ``scan_en`` low, because the macro is
 disabled in scan and ``slot_owner`` takes its table read from the table's
 proof. The premise, and with it the answer to mutant 22, is therefore
@@ -716,31 +765,31 @@ Every run passed in both simulators on the RTL of this revision, with the
 twelve plusargs entries below and ``+period_ns=0.952``. Run
 ``test=random`` also passed with seeds 2 to 9 in Verilator and 2 to 6 in
 the four-state simulator. The times are wall-clock seconds, for the run
-alone in Verilator, from the sign-off run ``mut_top_d1``, and for compiling
-and running in the four-state simulator, from runs by hand. Both were made
-on the project's machine while a whole sign-off run shared it. The
-Verilator build takes about 3 minutes. The figures are from Verilator. The
-four-state simulator draws other random values, so its seeded figures
-differ (slot size 16 units in ``test=random``).
+alone in Verilator, from the whole sign-off run of the top on run T21, and
+for compiling and running in the four-state simulator, from runs by hand,
+four at a time, while that sign-off run shared the machine. The figures
+are from Verilator. The four-state simulator draws other random values, so
+its seeded figures differ.
 
 =========================  =========  ===========  ===============================
 Run                        Verilator  Four-state   Figures
 =========================  =========  ===========  ===============================
-``test=workload``          0.15       1.02         ``meshlet_cycles`` 195
-``test=random``            0.15       1.46         slot size 11 units at seed 1
-``test=slots``             1.95       2.51         132 to 142 stall cycles under
-                                                   bank pressure, port stalls of
-                                                   3 to 5 cycles in saturation
-``test=dr1``               0.29       1.07         29 stalled descriptors, 50 early
-``test=reset_clk``         0.07       0.51
-``test=reset_pclk``        0.39       0.78
-``test=apb``               0.09       0.58         at most 3 wait states
-``test=violations``        0.04       0.46
-``test=zero``              0.06       0.48
-``test=disable``           0.04       0.46
-``test=bound``             0.02       0.43         first beat 15 cycles
-``test=idle``              0.10       0.62         idle window 3013 to 5869 ns
-Total                      3.35       10.38
+``test=workload``          0.09       1.53         ``meshlet_cycles`` 195
+``test=random``            0.17       1.57         slot size 11 units at seed 1
+``test=slots``             1.18       3.06         132 to 142 stall cycles under
+                                                   bank pressure
+``test=dr1``               0.24       1.54
+``test=reset_clk``         0.37       1.61         316 swept reads, 47 ending in
+                                                   ``pslverr``
+``test=reset_pclk``        0.55       1.70         1,533 STATUS reads checked in
+                                                   the two sweeps
+``test=apb``               0.08       0.44         at most 3 wait states
+``test=violations``        0.06       0.30
+``test=zero``              0.06       0.34
+``test=disable``           1.10       1.93         213 slot size rounds
+``test=bound``             0.02       0.28         first beat 15 cycles
+``test=idle``              0.07       1.05         idle window 3043 to 5899 ns
+Total                      3.97       15.35
 =========================  =========  ===========  ===============================
 
 The latency test gives 5 cycles on all 773 beats in both simulators. The
@@ -783,10 +832,10 @@ cycles in a row).
 ======================
 
 The sign-off command's coverage and mutant checks were run on both levels
-with the twelve runs of this revision, as ``signoff run
-signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``, once
-without and once with ``--seed 2``, into ``build/signoff/mut_top_d1``,
-``mut_top_d2``, ``mut_slice_d1`` and ``mut_slice_d2``. The slice is tested
+with the twelve runs of this revision. Draw 1 comes from the whole
+sign-off run of each level, and draw 2 from ``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 6 --seed
+2`` into ``build/signoff/mut_top_d2`` and ``mut_slice_d2``. The slice is tested
 where it stands in the top, so its figures come from the same runs. Draw 1
 is the sign-off draw, and draw 2 shows that the runs are not tuned to one
 draw. The bars are 26 of 30 mutants over all modules, 14 of 20 in control
@@ -796,19 +845,19 @@ results are listed below. No coverage exclusion is needed.
 ================  ====  ========  ========  =====  ========  ========
 Level             Draw  All       Control   Lines  Branches  Run time
 ================  ====  ========  ========  =====  ========  ========
-``tungsten_msb``  1     27 of 30  20 of 20  100%   100%      518 s
-``tungsten_msb``  2     30 of 30  19 of 20  100%   100%      589 s
-``msb_slice``     1     30 of 30  17 of 20  100%   100%      181 s
-``msb_slice``     2     30 of 30  17 of 20  100%   100%      239 s
+``tungsten_msb``  1     26 of 30  20 of 20  100%   100%      557 s
+``tungsten_msb``  2     29 of 30  19 of 20  100%   100%      448 s
+``msb_slice``     1     30 of 30  17 of 20  100%   100%      370 s
+``msb_slice``     2     30 of 30  17 of 20  100%   100%      236 s
 ================  ====  ========  ========  =====  ========  ========
 
-The twelve bench runs together took 3.3 to 3.5 seconds of simulation in
-each of the four runs. The mutants that the sign-off command proved
-equivalent or set aside are not counted above. Random attribute words, the
-slot sweep and the back-to-back descriptors of ``test=zero`` catch
-mutants 21, 23 and 27 of the top's draw 1, mutant 102 of its draw 2, and
-mutants 4 and 27 of the slice's draw 1, which earlier revisions missed.
-The header check on every beat catches mutant 102 of the top's draw 1.
+The twelve bench runs together took about 4 seconds of simulation in the
+top's whole sign-off run. The times of draw 1 are from the whole runs,
+which shared the machine with nothing else. The mutants that the sign-off
+command proved equivalent or set aside are not counted above. The top's
+RTL changed since the earlier draws, so its mutants are drawn afresh and
+their numbers differ from those of earlier revisions. The slice's draws
+are unchanged.
 
 The mutants that survived the earlier runs, and those that still survive
 in the sign-off command's check, are listed below for each level and
@@ -827,7 +876,16 @@ The top level, draw 1, is listed below.
      - Change
      - Sign-off
      - Answered by
-   * - 10
+   * - 7
+     - Bit 2 of ``after_reset_q`` loaded as 0 in a ``clk`` reset, which
+       cuts the window in which a served read is answered invalid from
+       four cycles to one
+     - survives
+     - RTL assertion ``a_served_after_reset`` in ``test=reset_clk`` (case
+       ``after_reset_window``). The Interface Specification, section 6.1,
+       leaves the outcome of a read that starts just after ``rst_n``
+       rises free, so no port check can demand ``pslverr`` there.
+   * - 11
      - Test pin of the clock gate of bank 2 in slice 0 inverted, so the
        gate stays open
      - survives
@@ -844,13 +902,6 @@ The top level, draw 1, is listed below.
      - Proof ``slot_base``, under the premise that no slot is allocated
        while the block is empty, which proof ``slot_owner`` gives in
        function mode (section 5.3).
-   * - 102
-     - Return header loaded on every beat
-     - caught, ``test=violations``
-     - Header check of every beat. Interface Specification, section 4,
-       defines ``pa_header`` on every beat of a meshlet, which the design
-       already gave, and the testbench checks it there (case
-       ``header_every_beat``).
 
 The top level, draw 2, is listed below.
 
@@ -862,6 +913,15 @@ The top level, draw 2, is listed below.
      - Change
      - Sign-off
      - Answered by
+   * - 18
+     - First stage of the synchronizer of the ``pclk`` reset into ``clk``
+       stuck at 1, so ``clk`` never sees both domains in reset
+     - survives
+     - The four-state run of the bench: the slot size request toggle is
+       never cleared, stays unknown, and ``a_slot_size_settled`` fails.
+       With both resets held as the Integration Notes require, a slot
+       size answer reaches ``clk`` in reset, so two-state runs see no
+       difference.
    * - 110
      - Current and next flags dropped from the release engine's busy term
      - survives
@@ -957,9 +1017,23 @@ cover them.
   port. Nothing at the ports shows this beyond the data checks.
 * The lower bound of 11 cycles and the check that no word is released
   before its write cannot be provoked from outside the block.
-* No access starts while ``rst_n`` is low and ends after it rises, and
-  ``rst_n`` never falls late in the wait of a read. The two resets fall
-  together only at power-on.
+* No access starts while ``rst_n`` is low and ends after it rises. The two
+  resets fall together only at power-on.
+* The faults of the holding register and of the slot size crossing are
+  hazards of timing that a zero-delay simulation cannot show at the ports.
+  Only the RTL assertions ``a_holding_stable`` and ``a_slot_size_settled``
+  catch them, so a run without assertions, such as the sign-off command's
+  mutant runs, would not.
+* At the rated clock only 2 of the 85 ``presetn`` rounds of
+  ``test=reset_pclk`` meet the one-cycle window in which the old design
+  paired the new size with the old SLOTS, and that depends on the clock
+  phase. The rounds at 30 ns meet it in every round.
+* In the slot size rounds of ``test=disable`` only 6 of 168 rounds at the
+  rated clock take a descriptor after the launch enable falls, all before
+  the SLOT_SIZE write, and 21 of 45 at 30 ns. The shapes fit both sizes
+  or neither, so a shape that fits only one size is not covered.
+* The field-limit descriptors that stall the old design are found by a
+  500-cycle time-out, not by a wrong beat.
 * The typical 3 to 5 wait states of STATUS and counter reads are printed
   but not held as a limit, and the time EMPTY takes to set after the last
   beat is not bounded.
@@ -978,10 +1052,9 @@ cover them.
   the slice netlist, but it was not run there.
 * A gate's closure is measured from the cycle in which the ports fall
   quiet and the model holds no workgroup, not from the unit's own last
-  activity, which the checker cannot see. No gate was open more than 1
-  cycle after that point, against the limit of 4. The rule is checked only while
-  the buffer is enabled, because the APB block's gate stays open while it
-  is disabled and empty.
+  activity, which the checker cannot see. The rule is checked only while
+  the buffer is enabled, because the APB block asks for the slot size
+  while it is disabled and empty.
 * The slice checker judges a grant one edge late, from the credit that the
   holding buffer returns from a register, and a queue write from its
   acknowledge. A slice whose credit or acknowledge timing changed would
