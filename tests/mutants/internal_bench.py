@@ -113,7 +113,7 @@ def main():
             print(f"      {line}")
         if not result["passed"]:
             failures = [line for line in result["output"].splitlines()
-                        if line.startswith("BENCH FAIL at")][:3]
+                        if line.startswith("BENCH FAIL at") or "Assertion failed" in line][:3]
             for line in failures or [f"exit {result['code']}"]:
                 print(f"      {line}")
             print(f"      see {result['log']}")
