@@ -506,9 +506,11 @@ Each check was shown to fail on a bad input. Each patch in
 every copy of its module. ``make internal-cases`` builds the internal bench
 with one patch at a time, leaves out the RTL's own assertions as the
 sign-off command's mutant runs do, and requires the run named to fail with
-the message given. The last two cases run the sign-off bench alone, for its
-port check in bank saturation and its header check on every beat. The
-cases are listed below.
+the message given. The last three cases run the sign-off bench alone, for
+its port check in bank saturation, its header check on every beat and the
+RTL assertion ``a_served_after_reset``. The last case alone keeps the RTL's
+assertions, since only that assertion answers its mutant. The cases are
+listed below.
 
 =========================  ==========================  ============  ==========================
 Case                       Change                      Run           Failure
@@ -530,6 +532,9 @@ Case                       Change                      Run           Failure
 sign-off bench                                                       cycles
 ``header_every_beat``,     Return header loaded on     ``workload``  Header of a later beat
 sign-off bench             every beat                                differs
+``after_reset_window``,    Window of invalid answers   reset_clk     Read served after a reset
+sign-off bench             after a ``clk`` reset cut                 answered valid
+                           to one cycle
 =========================  ==========================  ============  ==========================
 
 5.3 Proofs
@@ -745,17 +750,17 @@ both before a change lands.
 The internal bench, its bad-input cases and the proofs of section 5 have
 make targets of their own, which ``make ci`` does not run. The times are
 those of runs on two or three CPUs of the project's machine while other
-runs shared it. The proofs took 6.4 min and all four targets 18 min in
-the last ``make survivors``.
+runs shared it. The proofs took 7.9 min and all four targets 12.4 min in
+the last ``make survivors``, on four CPUs, and every target passed.
 
 ========================  ===================================================  ==========
 Target                    What it does                                         Time
 ========================  ===================================================  ==========
 ``make internal-bench``   Builds the internal bench and makes the twelve runs  1.5 min
 ``make internal-cases``   Builds and runs the bench on each case of 5.2        15 min
-``make proofs``           Runs the five proofs of section 5.3                  6.4 min
+``make proofs``           Runs the five proofs of section 5.3                  7.9 min
 ``make proof-cases``      Runs each harness on its wrong property              2 min
-``make survivors``        The four targets above                               18 min
+``make survivors``        The four targets above                               12.4 min
 ========================  ===================================================  ==========
 
 8 Results
