@@ -12,7 +12,8 @@ Tungsten-MSB Hand-off Notes
 Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T21
-and slice run R9. The top is signed off with slice views written from the
+and slice run R9, released as release 1.2, commit 79ceb21. The top is
+signed off with slice views written from the
 slice's sign-off parasitics, and the package carries those views (section
 1.1). Releases 1.1 (commit 8aac099) and 1.0 (commit cf14afc) hold the top's
 RTL before the mend of its slot allocator and APB block and the layout of

@@ -13,13 +13,22 @@ macros, 34 macros in all.
 
 ## Release
 
-Release 1.1 is commit 8aac099, tagged `v1.1` (`runs/release_1.1.rst`).
-Since then the top's RTL was mended in the slot allocator and the APB
-block (`runs/rtl_freeze.rst`, section 4), and the top was laid out again
-as run T21 (`runs/top_relayout.rst`). The slice is unchanged, and its
-rebuilt layout equals that of release 1.1. The figures below are those of
-runs R9 and T21. Release 1.1 and release 1.0 (commit cf14afc, tag
-`v1.0`) hold the RTL before the mend.
+Release 1.2 is commit 79ceb21, tagged `v1.2`. One call of
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit
+rebuilt both levels, ended the release sign-off of each in SIGNOFF PASS
+with nothing open and the locked limits checked (slice 30 checks, top 31),
+passed every own check and the pin checks, built the hand-off package
+and found its manifest equal to the committed one, 115 files, in
+1 h 48 min (`runs/release_1.2.rst`). The figures below are those of the
+release. Later commits add run records only.
+
+Release 1.2 holds the top's RTL with the mends of its slot allocator and
+APB block (`runs/rtl_freeze.rst`, section 4) and the top laid out again as
+run T21 (`runs/top_relayout.rst`). The slice's RTL and layout are those of
+release 1.1. Releases 1.1 (commit 8aac099, tag `v1.1`) and 1.0 (commit
+cf14afc, tag `v1.0`) hold the RTL before the mend and the top of run T18.
+The flow's ECO stage runs on every layout, and no ECO or metal-change
+script of run T18 is left over.
 
 ## Targets and results
 
@@ -31,8 +40,9 @@ exactly. Sign-off figures come from `make signoff SIGNOFF_ARGS=--record`
 in the working tree on the tree of commit 0daf576, which ran the whole
 `signoff run` of each level (`runs/msb_slice_signoff.txt`,
 `runs/tungsten_msb_signoff.txt`, figures in `runs/signoff.csv`) and the
-own checks. Figures that rest on the typical-only SRAM views are
-estimates.
+own checks. The release run on commit 79ceb21 gave the same figures
+(`runs/release_1.2.rst`). Figures that rest on the typical-only SRAM
+views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -106,6 +116,11 @@ Closed, with the record of each:
   routed slice on those parasitics, against the view check's 5 ps. The
   top's layout is still built with views from the flow's extraction
   (`runs/view_check.rst`, section 3).
+- Release 1.2: `make signoff SIGNOFF_ARGS=--release` in one call from a
+  clean checkout of commit 79ceb21, both release sign-offs PASS with the
+  locked limits checked (slice 30, top 31 checks, setup +38.0 ps, hold
+  +7.4 ps), every own check and pin check passed, manifest equal, 115
+  files, in 1 h 48 min (`runs/release_1.2.rst`).
 - Before the mend, `make signoff` passed in one call from clean
   checkouts of commits 641b448, b2958fe and 6999e25, and with
   `--release` as releases 1.0 (commit cf14afc) and 1.1 (commit 8aac099),
