@@ -20,7 +20,7 @@ with nothing open and the locked limits checked (slice 30 checks, top 31),
 passed every own check and the pin checks, built the hand-off package
 and found its manifest equal to the committed one, 115 files, in
 1 h 48 min (`runs/release_1.2.rst`). The figures below are those of the
-release. Later commits add run records only.
+release. Later commits add run records and documents only.
 
 Release 1.2 holds the top's RTL with the mends of its slot allocator and
 APB block (`runs/rtl_freeze.rst`, section 4) and the top laid out again as
