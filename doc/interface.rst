@@ -264,10 +264,10 @@ states, typically 3 to 5 ``pclk`` cycles. The value returned is the
 register at one ``clk`` edge between the start of the access and its end.
 Whether an update at that edge is included is free. While ``rst_n`` is
 asserted, the access completes with ``pslverr`` and returns 0. So does an
-access during whose wait ``rst_n`` is asserted at least five ``pclk``
-periods before the access would otherwise complete, however short the
-pulse. A later assertion gives either outcome: ``pslverr`` and 0, or the
-register at a ``clk`` edge before the reset.
+access during whose wait ``rst_n`` is asserted within two ``clk`` periods
+after the access phase begins, however short the pulse. A later
+assertion gives either outcome: ``pslverr`` and 0, or the register at a
+``clk`` edge before the reset.
 
 SLOTS is ``floor(64/UNITS_IN_USE)``, 5 at the reset value. EMPTY is 1 when
 no workgroup is allocated, no word is held in the block and no beat waits
