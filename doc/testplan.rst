@@ -1039,6 +1039,10 @@ cover them.
   or neither, so a shape that fits only one size is not covered.
 * The field-limit descriptors that stall the old design are found by a
   500-cycle time-out, not by a wrong beat.
+* The swept reads of ``test=reset_clk`` accept either outcome for every
+  pulse. They do not require ``pslverr`` for a pulse asserted within two
+  ``clk`` periods after the access phase begins, which the Interface
+  Specification, section 5, guarantees.
 * The typical 3 to 5 wait states of STATUS and counter reads are printed
   but not held as a limit, and the time EMPTY takes to set after the last
   beat is not bounded.
