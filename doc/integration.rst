@@ -56,7 +56,7 @@ use the new SLOTS.
 
 ``scan_en`` selects shift mode, in which both clocks run at up to 100 MHz.
 The block has 37 chains (Interface Specification, section 2), none longer
-than 1,000 flops. The eight synchronizer flops with an asynchronous clear
+than 1,000 flops. The six synchronizer flops with an asynchronous clear
 are not scanned. The
 SRAMs are disabled while ``scan_en`` is high and are not covered by scan.
 

@@ -267,7 +267,9 @@ asserted, the access completes with ``pslverr`` and returns 0. So does an
 access during whose wait ``rst_n`` is asserted within two ``clk`` periods
 after the access phase begins, however short the pulse. A later
 assertion gives either outcome: ``pslverr`` and 0, or the register at a
-``clk`` edge before the reset.
+``clk`` edge before the reset. A pulse that ends before the access phase
+begins gives ``pslverr`` and 0, or the register at a ``clk`` edge after
+the reset.
 
 SLOTS is ``floor(64/UNITS_IN_USE)``, 5 at the reset value. EMPTY is 1 when
 no workgroup is allocated, no word is held in the block and no beat waits
@@ -281,8 +283,8 @@ completes and drains. While ENABLED is 0 and EMPTY is 1, and while
 ``rst_n`` is asserted, the ``clk`` domain fetches SLOT_SIZE again and
 again and loads UNITS_IN_USE and SLOTS together, so STATUS never shows
 the size of one fetch beside the SLOTS of another. In that state
-UNITS_IN_USE shows a SLOT_SIZE write within five ``pclk`` and eight
-``clk`` periods. The slot size in use never changes while a
+UNITS_IN_USE shows a SLOT_SIZE write within five ``pclk`` periods plus
+eight ``clk`` periods. The slot size in use never changes while a
 workgroup is allocated. After a power-on reset it is 12 until the first
 fetch.
 
@@ -302,7 +304,7 @@ made invalid, the release tag returns to 0, queued words and beats are
 discarded, and the counters return to 0. The APB configuration keeps its
 values. STATUS and counter reads complete with ``pslverr``, as section 5
 gives, and a read whose setup phase starts within four ``pclk`` periods
-and eight ``clk`` periods after ``rst_n`` rises may also end in
+plus eight ``clk`` periods after ``rst_n`` rises may also end in
 ``pslverr``. A meshlet
 whose last beat had not been accepted is lost, and primitive assembly must
 discard its partial beats.

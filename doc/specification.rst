@@ -298,8 +298,8 @@ are high and the buffer is enabled. Once they are idle and no workgroup is
 allocated, every unit's gate enable is low within 4 ``clk`` cycles and stays
 low, and no gated clock pulses, until the ports are busy again. The two
 gates of the APB block may first finish a slot size request that was in
-flight when the block was enabled, which takes at most five ``pclk`` and
-eight ``clk`` periods more. While the
+flight when the block was enabled, which takes at most five ``pclk``
+periods plus eight ``clk`` periods more. While the
 buffer is disabled and empty, the ``clk`` gate of the APB block opens for
 one cycle in each slot size request, which takes about three ``pclk``
 cycles.

@@ -476,7 +476,7 @@ are named ``u_icg``, because synthesis adds gates of its own for load
 enables. It tells ``clk`` from ``pclk`` by the instance name, because
 ``clk`` may run slower than ``pclk``. The two gates of the APB block get
 the allowance of the Design Specification, section 6, for a slot size
-request in flight, five ``pclk`` and eight ``clk`` periods more. The
+request in flight, five ``pclk`` periods plus eight ``clk`` periods more. The
 testbench counts the ``clk`` edges since the ports were last busy or a
 workgroup was last allocated in the model, and the checker reads that
 count. The slice checker rebuilds the holding buffers, the words in each
