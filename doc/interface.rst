@@ -303,11 +303,10 @@ While ``rst_n`` is low, ``wrN_ready`` and ``pa_valid`` are 0. Every tag is
 made invalid, the release tag returns to 0, queued words and beats are
 discarded, and the counters return to 0. The APB configuration keeps its
 values. STATUS and counter reads complete with ``pslverr``, as section 5
-gives, and a read whose setup phase starts within four ``pclk`` periods
-plus eight ``clk`` periods after ``rst_n`` rises may also end in
-``pslverr``. A meshlet
-whose last beat had not been accepted is lost, and primitive assembly must
-discard its partial beats.
+gives, also while ``clk`` is stopped, and a read whose setup phase starts
+within four ``pclk`` periods plus eight ``clk`` periods after ``rst_n``
+rises may also end in ``pslverr``. A meshlet whose last beat had not been
+accepted is lost, and primitive assembly must discard its partial beats.
 
 If ``rst_n`` rises at least a setup time before rising edge k of ``clk``,
 ``wrN_ready`` is high after edge k+1, and a transfer presented in that

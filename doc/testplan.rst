@@ -120,19 +120,27 @@ Specification, and DR and SR numbers to the Design Review.
      - 3.4, 3.5, 7, DR1
    * - ``test=reset_clk``
      - Slot size 16 units and traffic up to tag 44, then ``rst_n`` falls
-       during a STATUS read and stays low while seven registers are read.
-       Before it rises, the launcher presents a new descriptor for tag 0
+       half a ``clk`` period after the access phase of a STATUS read
+       begins and stays low while seven registers are read, and four
+       more with ``clk`` stopped. Before it rises, the launcher presents a new descriptor for tag 0
        and three writes from before the reset (two stale words and a
        stale descriptor). Traffic then restarts at tag 0. Last, counter
-       and STATUS reads, four at each of 79 offsets, each with a 3-cycle
-       ``rst_n`` pulse placed from the setup phase to past the end of the
-       read, with traffic queued while the pin is low.
+       and STATUS reads, four at each of 89 offsets, each with a 3-cycle
+       ``rst_n`` pulse placed from one ``pclk`` period before the setup
+       phase to past the end of the read, with traffic queued while the
+       pin is low.
      - The STATUS read in flight and every STATUS or counter read with
-       ``rst_n`` low complete with ``pslverr`` and 0. CTRL and SLOT_SIZE
+       ``rst_n`` low, ``clk`` stopped or not, complete with ``pslverr``
+       and 0. CTRL and SLOT_SIZE
        keep their values. The four first transfers complete at edge k+2.
-       The stale writes are dropped and counted (DROP_COUNT = 3). Each
-       swept read ends in ``pslverr`` with 0 or returns a value that the
-       register held during the access, and both outcomes occur. The RTL
+       The stale writes are dropped and counted (DROP_COUNT = 3). A swept
+       read ends in ``pslverr`` with 0 when ``rst_n`` is low as its access
+       phase begins or falls within two ``clk`` periods after. Any other
+       swept read ends so or returns a value that the register held at a
+       ``clk`` edge of the access, after the reset when the pulse ended
+       before the access phase began and before it when the pulse began
+       later. Both outcomes, guaranteed errors and values after a pulse
+       that ended before the access phase all occur. The RTL
        assertion ``a_holding_stable`` holds the holding register and its
        flag still from the acknowledge to the capture.
      - 5, 6, 6.1, DR3, DR5
@@ -503,12 +511,15 @@ more than 3 grants to other inputs in any run.
 
 Each check was shown to fail on a bad input. Each patch in
 ``tests/cases/mutants/`` brings back one surviving mutant's change, in
-every copy of its module. ``make internal-cases`` builds the internal bench
+every copy of its module, except the last three, which bring faults that
+only the reset read checks find. ``clk_reset_unseen`` has the effect of
+the top's mutant 16 of draw 1. ``make internal-cases`` builds the internal bench
 with one patch at a time, leaves out the RTL's own assertions as the
 sign-off command's mutant runs do, and requires the run named to fail with
-the message given. The last three cases run the sign-off bench alone, for
-its port check in bank saturation, its header check on every beat and the
-RTL assertion ``a_served_after_reset``. The last case alone keeps the RTL's
+the message given. The last six cases run the sign-off bench alone, for
+its port check in bank saturation, its header check on every beat, the
+RTL assertion ``a_served_after_reset`` and the three reset read checks of
+``test=reset_clk``. The case ``after_reset_window`` alone keeps the RTL's
 assertions, since only that assertion answers its mutant. The cases are
 listed below.
 
@@ -535,6 +546,12 @@ sign-off bench             every beat                                differs
 ``after_reset_window``,    Window of invalid answers   reset_clk     Read served after a reset
 sign-off bench             after a ``clk`` reset cut                 answered valid
                            to one cycle
+``valid_without_reset``,   Answer flag without the     reset_clk     No ``pslverr`` for a pulse
+sign-off bench             ``clk`` reset term                        within two ``clk`` periods
+``clk_reset_unseen``,      ``clk`` reset never         reset_clk     Read with ``clk`` stopped
+sign-off bench             synchronized into ``pclk``                gets no ``pready``
+``holding_every_edge``,    Holding register loaded     reset_clk     Counter value from after
+sign-off bench             at every ``clk`` edge                     a later pulse
 =========================  ==========================  ============  ==========================
 
 5.3 Proofs
@@ -784,8 +801,9 @@ Run                        Verilator  Four-state   Figures
 ``test=slots``             1.18       3.06         132 to 142 stall cycles under
                                                    bank pressure
 ``test=dr1``               0.24       1.54
-``test=reset_clk``         0.37       1.61         316 swept reads, 47 ending in
-                                                   ``pslverr``
+``test=reset_clk``         0.50       1.81         356 swept reads, 68 ending in
+                                                   ``pslverr``, 20 of them where
+                                                   it is guaranteed
 ``test=reset_pclk``        0.55       1.70         1,533 STATUS reads checked in
                                                    the two sweeps
 ``test=apb``               0.08       0.44         at most 3 wait states
@@ -1039,10 +1057,6 @@ cover them.
   or neither, so a shape that fits only one size is not covered.
 * The field-limit descriptors that stall the old design are found by a
   500-cycle time-out, not by a wrong beat.
-* The swept reads of ``test=reset_clk`` accept either outcome for every
-  pulse. They do not require ``pslverr`` for a pulse asserted within two
-  ``clk`` periods after the access phase begins, which the Interface
-  Specification, section 5, guarantees.
 * The typical 3 to 5 wait states of STATUS and counter reads are printed
   but not held as a limit, and the time EMPTY takes to set after the last
   beat is not bounded.

@@ -81,7 +81,9 @@ module msb_apb_master
     apb_pwdata    = request.write ? request.wdata : 32'($urandom());
     request.start = $realtime;
 
+    // The access phase begins at this edge
     @(posedge pclk);
+    request.access = $realtime;
     @(negedge pclk);
     #0.5;
     apb_penable = 1'b1;

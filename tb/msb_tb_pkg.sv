@@ -150,6 +150,7 @@ package msb_tb_pkg;
     bit          error    = 0;
     int          waits    = 0;
     realtime     start    = 0;
+    realtime     access   = 0;
     realtime     finish   = 0;
     bit          aborted  = 0;
     bit          done     = 0;

@@ -25,11 +25,18 @@ module tungsten_msb_tb;
   logic   rst_n   = 1'b1;
   logic   presetn = 1'b1;
   longint cycle;
+  bit     clk_held = 1'b0;
 
+  // clk_held stops clk low at its next falling edge, and clk resumes in
+  // phase once it is cleared
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_held)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -1262,13 +1269,11 @@ module tungsten_msb_tb;
 
   task automatic test_reset_clk();
     int          stale_tags[$];
-    logic [31:0] data;
-    bit          error;
-    realtime     start;
-    realtime     finish;
     longint      edge_k;
     workgroup    restart;
     write_item   first[4];
+    apb_request  in_flight;
+    realtime     t_fall;
 
     program_slot_units(16);
     set_enable(1);
@@ -1282,19 +1287,27 @@ module tungsten_msb_tb;
       stale_tags.push_back(model.queue[i].tag);
     $display("clk reset with tags %p outstanding", stale_tags);
 
-    // A status read under way when rst_n falls
+    // A status read under way when rst_n falls half a clk period after its
+    // access phase begins, inside the two clk periods in which pslverr is
+    // guaranteed. The driver starts the setup phase half a cycle after a
+    // pclk edge, so the access phase begins at the next one.
     fork
       begin
-        apb_read(ADDR_STATUS, data, error, start, finish);
-        if (!error || data !== 32'h0)
-          fail($sformatf("STATUS read across the fall of rst_n: pslverr %b data %h", error, data));
+        apb_access(0, ADDR_STATUS, 0, in_flight);
+        if (in_flight.aborted || !in_flight.error || in_flight.rdata !== 32'h0)
+          fail($sformatf("STATUS read across the fall of rst_n: aborted %b pslverr %b data %h",
+                         in_flight.aborted, in_flight.error, in_flight.rdata));
       end
       begin
         @(negedge pclk);
-        #(PCLK_PERIOD * 1.0 + 2.3);
-        rst_n = 1'b0;
+        #(PCLK_PERIOD * 0.5 + period_ns * 0.5);
+        rst_n  = 1'b0;
+        t_fall = $realtime;
       end
     join
+    if (!(t_fall > in_flight.access && t_fall <= in_flight.access + 2.0 * period_ns))
+      bench_fault($sformatf("rst_n fell %0.3f ns after the access phase began, not within two clk periods",
+                            t_fall - in_flight.access));
 
     // Reads while rst_n is low
     read_error(ADDR_STATUS, "STATUS with rst_n low", 1);
@@ -1304,6 +1317,16 @@ module tungsten_msb_tb;
     read_error(ADDR_OVERSIZE_COUNT, "OVERSIZE_COUNT with rst_n low", 1);
     read_expect(ADDR_CTRL, 1, "CTRL with rst_n low");
     read_expect(ADDR_SLOT_SIZE, 16, "SLOT_SIZE with rst_n low");
+
+    // The same with clk stopped, as a cluster may stop its clock in reset:
+    // the reads still complete with pslverr
+    clk_held = 1'b1;
+    repeat (4) @(posedge pclk);
+    read_error(ADDR_STATUS, "STATUS with rst_n low and clk stopped", 1);
+    read_error(ADDR_WRITE_COUNT, "WRITE_COUNT with rst_n low and clk stopped", 1);
+    read_error(ADDR_DROP_COUNT, "DROP_COUNT with rst_n low and clk stopped", 1);
+    read_expect(ADDR_SLOT_SIZE, 16, "SLOT_SIZE with rst_n low and clk stopped");
+    clk_held = 1'b0;
 
     // New descriptor and three writes from before the reset, presented
     // while rst_n is still low so that none is taken early.
@@ -2044,8 +2067,10 @@ module tungsten_msb_tb;
 
   localparam int RESET_READ_LOW_CYCLES = 3;
 
-  int reset_reads_error = 0;
-  int reset_reads_value = 0;
+  int reset_reads_error      = 0;
+  int reset_reads_value      = 0;
+  int reset_reads_guaranteed = 0;
+  int reset_reads_after      = 0;
 
   // Single-beat meshlets and a small workgroup, so that the counters and
   // NEXT_TAG read back are not 0
@@ -2055,28 +2080,55 @@ module tungsten_msb_tb;
     send_scattered(model.new_group(0, 0, 0, 0), (round + 2) % PORTS, 0);
   endfunction
 
+  // clk edges from a submission just after a driver look until the setup
+  // phase starts
+  function automatic int reset_read_lead();
+    return int'($floor((PCLK_PERIOD - 0.1) / period_ns));
+  endfunction
+
   // STATUS and counter reads, each with a short rst_n pulse placed a given
   // number of clk cycles after its setup phase starts. The traffic for the
   // next read is queued while rst_n is low, as after a cluster reset. A read
-  // that ends without pslverr must return a value the register held during
-  // the access.
+  // during whose access phase rst_n is low at first, or falls within two clk
+  // periods, must end in pslverr. Any other read that ends without pslverr
+  // must return a value the register held at a clk edge of the access: after
+  // the reset when the pulse ended before the access phase began, and before
+  // it when the pulse began after that.
   task automatic read_across_reset(logic [7:0] address, int offset, int round);
     apb_request request       = new(0, address, 0);
     int         release_start = model.release_tag;
     string      what          = $sformatf("read of %h with rst_n low %0d cycles in", address, offset);
+    realtime    t_fall        = 0;
+    realtime    t_rise        = 0;
+    realtime    window_start;
+    realtime    window_end;
+    bit         guaranteed;
 
+    // A negative offset places the pulse before the setup phase: the request
+    // is submitted just after the driver looked for one, so that the setup
+    // phase starts one pclk period later, and the pulse is placed from then.
+    if (offset < 0) begin
+      @(negedge pclk);
+      #0.6;
+    end
     u_apb.submit(request);
     fork
       begin
-        while (request.start == 0)
-          @(posedge clk);
-        repeat (offset) @(posedge clk);
+        if (offset < 0)
+          repeat (reset_read_lead() + offset) @(posedge clk);
+        else begin
+          while (request.start == 0)
+            @(posedge clk);
+          repeat (offset) @(posedge clk);
+        end
         @(negedge clk);
-        rst_n = 1'b0;
+        rst_n  = 1'b0;
+        t_fall = $realtime;
         @(negedge clk);
         push_reset_read_traffic(round);
         repeat (RESET_READ_LOW_CYCLES - 1) @(negedge clk);
-        rst_n = 1'b1;
+        rst_n  = 1'b1;
+        t_rise = $realtime;
       end
       while (!request.done)
         @(negedge pclk);
@@ -2086,22 +2138,41 @@ module tungsten_msb_tb;
       fail({what, ": aborted"});
       return;
     end
+    guaranteed = (t_fall <= request.access && t_rise > request.access)
+                 || (t_fall > request.access && t_fall <= request.access + 2.0 * period_ns
+                     && t_fall < request.finish);
+    if (guaranteed)
+      reset_reads_guaranteed++;
     if (request.error) begin
       reset_reads_error++;
       if (request.rdata !== 32'h0)
         fail($sformatf("%s: pslverr with prdata %h", what, request.rdata));
       return;
     end
+    if (guaranteed) begin
+      fail($sformatf("%s: no pslverr, although rst_n %s", what,
+                     t_fall <= request.access ? "was low as the access phase began"
+                     : $sformatf("fell %0.3f ns after the access phase began", t_fall - request.access)));
+      return;
+    end
     reset_reads_value++;
+    window_start = request.start;
+    window_end   = request.finish;
+    if (t_rise <= request.access) begin
+      window_start = t_rise;
+      reset_reads_after++;
+    end else if (t_fall < request.finish) begin
+      window_end = t_fall - 0.001;
+    end
     case (address)
       ADDR_WRITE_COUNT:
-        if (!model.write_history.seen(request.rdata, request.start, request.finish))
+        if (!model.write_history.seen(request.rdata, window_start, window_end))
           fail($sformatf("%s: WRITE_COUNT %0d, model had %s", what, request.rdata,
-                         model.write_history.around(request.start, request.finish)));
+                         model.write_history.around(window_start, window_end)));
       ADDR_MESHLET_COUNT:
-        if (!model.meshlet_history.seen(request.rdata, request.start, request.finish))
+        if (!model.meshlet_history.seen(request.rdata, window_start, window_end))
           fail($sformatf("%s: MESHLET_COUNT %0d, model had %s", what, request.rdata,
-                         model.meshlet_history.around(request.start, request.finish)));
+                         model.meshlet_history.around(window_start, window_end)));
       // Traffic can follow the pulse inside the access, so EMPTY, ENABLED
       // and NEXT_TAG are only bounded
       default: begin
@@ -2146,17 +2217,19 @@ module tungsten_msb_tb;
     u_sink.set_ready(READY_ALWAYS);
     push_reset_read_traffic(0);
     wait_drain(2000, "traffic before the reset reads");
-    for (int offset = 0; offset < offsets; offset++)
+    for (int offset = -reset_read_lead(); offset < offsets; offset++)
       foreach (order[n]) begin
-        read_across_reset(order[n], offset, offset + n + 1);
+        read_across_reset(order[n], offset, offset + n + 1 + PORTS * reset_read_lead());
         wait_clk_side($sformatf("reset read at %0d cycles", offset));
       end
     check_quiet(1);
 
-    $display("reset read: %0d offsets, %0d reads ended in pslverr, %0d returned a value",
-             offsets, reset_reads_error, reset_reads_value);
+    $display("reset read: %0d offsets, from %0d, %0d reads ended in pslverr (%0d where it is guaranteed), %0d returned a value (%0d after a pulse that ended before the access phase)",
+             offsets + reset_read_lead(), -reset_read_lead(), reset_reads_error, reset_reads_guaranteed, reset_reads_value, reset_reads_after);
     if (reset_reads_error == 0 || reset_reads_value == 0)
       bench_fault("the rst_n pulses never met both outcomes of a read");
+    if (reset_reads_guaranteed == 0 || reset_reads_after == 0)
+      bench_fault("the rst_n pulses never met a read with a guaranteed pslverr, or one after a pulse that ended before its access phase");
   endtask
 
   // ==========================================================================

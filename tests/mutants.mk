@@ -40,6 +40,9 @@ internal-bench:
 # run without the bound checkers, for the sign-off bench's own port check.
 MUTANT_CASE_DIR := $(MUTANT_DIR)/cases
 
+# A comma inside MESSAGE is written $(comma), since call splits on commas
+comma := ,
+
 # $(call mutant_expect_failure,COMMAND,CASE,MESSAGE)
 mutant_expect_failure = if $(1) > $(MUTANT_CASE_DIR)/$(2).out 2>&1; then \
   echo "case $(2): the bench passed a bad input"; exit 1; \
@@ -69,8 +72,11 @@ internal-cases:
 	@$(call mutant_expect_failure,$(call mutant_case,queue_full_stuck,tb/internal/internal.f,+test=workload,queue_full_stuck),queue_full_stuck,no grant to bank [0-3] with [0-5] of 6 entries in use)
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/internal/internal.f,+test=slots,arbiter_fixed_order),arbiter_fixed_order,input [0-3] waited for 4 grants of bank [0-3] to other inputs)
 	@$(call mutant_expect_failure,$(call mutant_case,arbiter_fixed_order,tb/bench.f,+test=slots,arbiter_fixed_order_ports),arbiter_fixed_order_ports,port [0-3] stalled [0-9]+ cycles in a row)
-	@$(call mutant_expect_failure,$(call mutant_case,header_every_beat,tb/bench.f,+test=workload,header_every_beat),header_every_beat,beat [0-9]+ of tag [0-9]+ .* has header [0-9a-f]+, expected)
+	@$(call mutant_expect_failure,$(call mutant_case,header_every_beat,tb/bench.f,+test=workload,header_every_beat),header_every_beat,beat [0-9]+ of tag [0-9]+ .* has header [0-9a-f]+$(comma) expected)
 	@$(call mutant_expect_failure,$(call asserted_case,after_reset_window,tb/bench.f,+test=reset_clk,after_reset_window),after_reset_window,read served within four cycles of a clk reset answered valid)
+	@$(call mutant_expect_failure,$(call mutant_case,valid_without_reset,tb/bench.f,+test=reset_clk,valid_without_reset),valid_without_reset,no pslverr$(comma) although rst_n fell [0-9.]+ ns after the access phase began)
+	@$(call mutant_expect_failure,$(call mutant_case,clk_reset_unseen,tb/bench.f,+test=reset_clk,clk_reset_unseen),clk_reset_unseen,read of STATUS with rst_n low and clk stopped \(08\) completed without pslverr)
+	@$(call mutant_expect_failure,$(call mutant_case,holding_every_edge,tb/bench.f,+test=reset_clk,holding_every_edge),holding_every_edge,(WRITE|MESHLET)_COUNT [0-9]+$(comma) model had)
 
 # =============================================================================
 # Proofs
