@@ -78,7 +78,7 @@ def main() -> int:
             updated[path] = [content, mtime]
 
     os.makedirs(os.path.dirname(os.path.abspath(manifest_path)), exist_ok=True)
-    temporary = manifest_path + ".tmp"
+    temporary = f"{manifest_path}.{os.getpid()}.tmp"
     with open(temporary, "w") as handle:
         json.dump(updated, handle, indent=0, sort_keys=True)
     os.replace(temporary, manifest_path)
