@@ -12,10 +12,12 @@ Tungsten-MSB Hand-off Notes
 Tungsten-MSB is delivered as the hard macro ``tungsten_msb``, which holds
 four placed copies of the hardened partition ``msb_slice`` and two
 ``fakeram7_128x64`` macros. The signed-off layouts are those of top run T21
-and slice run R9, released as release 1.2, commit 79ceb21. The top is
-signed off with slice views written from the
-slice's sign-off parasitics, and the package carries those views (section
-1.1). Releases 1.1 (commit 8aac099) and 1.0 (commit cf14afc) hold the top's
+and slice run R9, released as release 1.3, commit 474d028, whose
+layouts and package equal those of release 1.2 (commit 79ceb21) and
+whose testbench checks the reads around ``rst_n`` more closely. The top
+is signed off with slice views written from the slice's sign-off
+parasitics, and the package carries those views (section 1.1). Releases
+1.1 (commit 8aac099) and 1.0 (commit cf14afc) hold the top's
 RTL before the mend of its slot allocator and APB block and the layout of
 top run T18. Every figure below names the run that made it.
 Figures that rest on the typical-only SRAM views are estimates (section
@@ -313,23 +315,23 @@ sign-off compare the netlists with ``scan_en`` at 0 only.
 Stuck-at patterns are generated for the routed netlists by ``make
 fault-grade-slice`` and ``make fault-grade-top``, each capture cycle with
 ``scan_en`` at 0, ``rst_n`` and ``presetn`` at 1 and one pulse of both
-clocks. The figures of the block and of the slice alone are listed below
-(Stuck-at Fault Coverage, section 3).
+clocks. The figures of the block and of the slice alone, on top run T21
+and slice run R9, are listed below (Stuck-at Fault Coverage, section 3).
 
 ==============================  ==========  ==========
 Figure                          Slice       Block
 ==============================  ==========  ==========
-Pin faults                      121,892     836,358
-Patterns                        141         2,896
-Fault coverage                  69.03 %     77.85 %
-Test coverage                   78.17 %     87.11 %
-Test coverage, capture only     43.30 %     46.88 %
+Pin faults                      121,892     840,684
+Patterns                        141         2,823
+Fault coverage                  69.03 %     78.11 %
+Test coverage                   78.17 %     87.35 %
+Test coverage, capture only     43.30 %     46.86 %
 ==============================  ==========  ==========
 
 The chain test, a flush through every chain ahead of the patterns, is
-credited with the faults on the scan paths and the clock pins, 300,698
+credited with the faults on the scan paths and the clock pins, 304,434
 faults of the block. The largest loss is the logic around the SRAMs
-(94,872 faults), which only a memory test can reach. The pattern files
+(94,917 faults), which only a memory test can reach. The pattern files
 give each chain's load and expected unload, with X where the value is
 unknown. ``make fault-patterns-check`` shifts the first 16 patterns of each
 level through the chains of the routed netlists in the simulator and found

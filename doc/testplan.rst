@@ -787,39 +787,38 @@ Every run passed in both simulators on the RTL of this revision, with the
 twelve plusargs entries below and ``+period_ns=0.952``. Run
 ``test=random`` also passed with seeds 2 to 9 in Verilator and 2 to 6 in
 the four-state simulator. The times are wall-clock seconds, for the run
-alone in Verilator, from the whole sign-off run of the top on run T21, and
-for compiling and running in the four-state simulator, from runs by hand,
-four at a time, while that sign-off run shared the machine. The figures
+alone in Verilator, from the top's sign-off run of release 1.3, and for
+compiling and running in the four-state simulator, from runs by hand,
+three at a time, while other runs shared the machine. The figures
 are from Verilator. The four-state simulator draws other random values, so
 its seeded figures differ.
 
 =========================  =========  ===========  ===============================
 Run                        Verilator  Four-state   Figures
 =========================  =========  ===========  ===============================
-``test=workload``          0.09       1.53         ``meshlet_cycles`` 195
-``test=random``            0.17       1.57         slot size 11 units at seed 1
-``test=slots``             1.18       3.06         132 to 142 stall cycles under
+``test=workload``          0.11       1.04         ``meshlet_cycles`` 195
+``test=random``            0.11       1.09         slot size 11 units at seed 1
+``test=slots``             1.04       2.44         132 to 142 stall cycles under
                                                    bank pressure
-``test=dr1``               0.24       1.54
-``test=reset_clk``         0.50       1.81         356 swept reads, 68 ending in
+``test=dr1``               0.14       1.14
+``test=reset_clk``         0.41       1.81         356 swept reads, 68 ending in
                                                    ``pslverr``, 20 of them where
                                                    it is guaranteed
-``test=reset_pclk``        0.55       1.70         1,533 STATUS reads checked in
+``test=reset_pclk``        0.51       1.11         1,533 STATUS reads checked in
                                                    the two sweeps
-``test=apb``               0.08       0.44         at most 3 wait states
-``test=violations``        0.06       0.30
-``test=zero``              0.06       0.34
-``test=disable``           1.10       1.93         213 slot size rounds
-``test=bound``             0.02       0.28         first beat 15 cycles
-``test=idle``              0.07       1.05         idle window 3043 to 5899 ns
-Total                      3.97       15.35
+``test=apb``               0.06       0.94         at most 3 wait states
+``test=violations``        0.03       0.71
+``test=zero``              0.03       0.85
+``test=disable``           0.86       1.64         213 slot size rounds
+``test=bound``             0.01       0.79         first beat 15 cycles
+``test=idle``              0.05       0.86         idle window 3043 to 5899 ns
+Total                      3.36       14.42
 =========================  =========  ===========  ===============================
 
 The latency test gives 5 cycles on all 773 beats in both simulators. The
 sign-off command's gate-level check passed all twelve runs on the
-synthesized and the routed netlists of both levels, in
-``build/signoff/mut_gatesim_top`` and ``mut_gatesim_slice`` (24 of 24
-items each).
+synthesized and the routed netlists of both levels in the release
+sign-off runs of release 1.3 (24 of 24 items each).
 
 In Verilator 5.046 a function call written inside the argument list of
 ``new()`` is passed as 0. Earlier revisions of the testbench built every
@@ -855,9 +854,9 @@ cycles in a row).
 ======================
 
 The sign-off command's coverage and mutant checks were run on both levels
-with the twelve runs of this revision. Draw 1 comes from the whole
-sign-off run of each level, and draw 2 from ``signoff run
-signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 6 --seed
+with the twelve runs of this revision. Draw 1 comes from the release
+sign-off run of each level in release 1.3, and draw 2 from ``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 7 --seed
 2`` into ``build/signoff/mut_top_d2`` and ``mut_slice_d2``. The slice is tested
 where it stands in the top, so its figures come from the same runs. Draw 1
 is the sign-off draw, and draw 2 shows that the runs are not tuned to one
@@ -868,15 +867,16 @@ results are listed below. No coverage exclusion is needed.
 ================  ====  ========  ========  =====  ========  ========
 Level             Draw  All       Control   Lines  Branches  Run time
 ================  ====  ========  ========  =====  ========  ========
-``tungsten_msb``  1     26 of 30  20 of 20  100%   100%      557 s
-``tungsten_msb``  2     29 of 30  19 of 20  100%   100%      448 s
-``msb_slice``     1     30 of 30  17 of 20  100%   100%      370 s
-``msb_slice``     2     30 of 30  17 of 20  100%   100%      236 s
+``tungsten_msb``  1     26 of 30  20 of 20  100%   100%      435 s
+``tungsten_msb``  2     29 of 30  19 of 20  100%   100%      338 s
+``msb_slice``     1     30 of 30  17 of 20  100%   100%      270 s
+``msb_slice``     2     30 of 30  17 of 20  100%   100%      157 s
 ================  ====  ========  ========  =====  ========  ========
 
 The twelve bench runs together took about 4 seconds of simulation in the
-top's whole sign-off run. The times of draw 1 are from the whole runs,
-which shared the machine with nothing else. The mutants that the sign-off
+top's release sign-off run. The run time is the time from the start of
+the sign-off run to the end of its mutant check. The runs of draw 1 shared
+the machine with nothing else, and those of draw 2 ran side by side. The mutants that the sign-off
 command proved equivalent or set aside are not counted above. The top's
 RTL changed since the earlier draws, so its mutants are drawn afresh and
 their numbers differ from those of earlier revisions. The slice's draws
