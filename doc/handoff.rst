@@ -469,11 +469,11 @@ left out.
 
 The sign-off DRC deck checks a fifth of the 10 um windows of the die in
 each draw, 287 of the top's 1,431 and 36 of the slice's 171. Twenty-one
-draws of the slice of run R9 checked 116 of its windows together (Runs R9
-and T18: DRC Draws and Coverage, section 2). The top of run T21 was
-checked in the sign-off draw alone, 287 windows. The 26 draws of run T18,
-1,259 windows, were of the earlier layout. The other 55 windows of the
-slice and 1,144 of the top of run T21 were not checked. No draw found a
+draws of the slice of run R9 checked 116 of its windows together (Runs
+R9, T18 and T21: DRC Draws and Coverage, section 2). Six draws of the top of run
+T21 checked 707 windows together (section 3 of that record). The 26 draws
+of run T18, 1,259 windows, were of the earlier layout. The other 55
+windows of the slice and 724 of the top of run T21 were not checked. No draw found a
 violation. Markers in rules that the
 kit's stock blocks also break are not judged (200,575 markers in 15 rules
 at the top and 15,150 in 10 rules in the slice, in the sign-off runs).

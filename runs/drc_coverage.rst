@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. drc_coverage.rst : further draws of the sign-off deck, runs R9 and T18
+.. drc_coverage.rst : further draws of the sign-off deck, runs R9, T18 and T21
 .. ----------------------------------------------------------------------------
 
-==========================================
-Runs R9 and T18: DRC Draws and Coverage
-==========================================
+================================================
+Runs R9, T18 and T21: DRC Draws and Coverage
+================================================
 
 1 Runs
 ======
@@ -61,8 +61,33 @@ further top draw adds about 1% of the die while the slice's gain is near
 its end. The reports do not say how windows are drawn, so whether
 the deck can reach every window was not found.
 
-3 Not Covered
+3 Run T21
+=========
+
+The top of run T21 was drawn again in the clean checkout of release 1.3,
+seeds 2 to 6, each as ``signoff run --only drc --seed N`` with an output
+folder of its own and 4 jobs, beside the release sign-off's own draw
+(seed 1). Seeds 2 and 3 ran side by side in 36 minutes each, and seeds 4
+to 6 three side by side in 35 to 36 minutes. Every draw passed with no
+marker (197,840 to 201,528 markers a draw in the rules that the kit's
+stock blocks also break, not judged). ``make drc-coverage`` gave the
+windows below.
+
+=============  ==========  ======================================  ===========
+Level          Seeds       New windows, in seed order              Checked
+=============  ==========  ======================================  ===========
+top, T21       1 to 6      287, 126, 95, 80, 65, 54                707 of
+                                                                   1,431
+                                                                   (49.4%)
+=============  ==========  ======================================  ===========
+
+.. code-block:: text
+
+   707 of 1431 windows (49.4%) checked by 6 draws
+
+4 Not Covered
 =============
 
-The remaining 172 windows of the top and 55 of the slice were not checked
-by the deck. No draw found a marker, so no fix was made in the flow.
+The remaining 172 windows of the top of run T18, 724 of the top of run
+T21 and 55 of the slice were not checked by the deck. No draw found a
+marker, so no fix was made in the flow.

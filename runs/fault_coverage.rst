@@ -9,7 +9,7 @@ Stuck-at Fault Coverage
 1 Design Under Test
 ===================
 
-Tungsten-MSB is tested through full scan. Every flop except eight
+Tungsten-MSB is tested through full scan. Every flop except six
 synchronizer stages (Hand-off Notes, section 4.4) is an ``SDFH``
 scan flop on one of 37 chains, and ``scan_en`` alone selects shift. The patterns of
 this record were generated for the routed netlists, with the capture cycle
@@ -53,13 +53,14 @@ fault simulation threads and three SAT processes.
 Target              Netlist                  md5 of ``final.v``                Run time
 ==================  =======================  ================================  ==============
 fault-grade-slice   ``msb_slice``            c52f1d9b173d6da945fae9fbf5949b31  19 s
-fault-grade-top     ``tungsten_msb``, with   3599f209da1ea810bc53de39fd8b5bc6  17 min 27 s
+fault-grade-top     ``tungsten_msb``, with   182ef0fa3a3a218922009de5e56cab84  13 min 6 s
                     four ``msb_slice``       c52f1d9b173d6da945fae9fbf5949b31
 ==================  =======================  ================================  ==============
 
-The block's run took 17 s to build the model, 47 s of random patterns,
-15 min 15 s of SAT calls and 7 s of compaction. Each of its four
-processes held about 1 GB.
+The netlists are those of slice run R9 and top run T21, built in the
+clean checkout of release 1.3. The block's run took 17 s to build the
+model, 35 s of random patterns, 12 min 5 s of SAT calls and 7 s of
+compaction.
 
 Random patterns come first, 64 at a time, until 32 batches in a row add no
 detection. Every fault that they leave gets a SAT call in MiniSat 2.2
@@ -93,21 +94,21 @@ it.
 Class                               Slice, all  Slice,      Block, all  Block,
                                                 collapsed               collapsed
 ==================================  ==========  ==========  ==========  ==========
-Detected by a capture pattern       46,607      34,781      350,366     272,880
-Detected by the chain test          37,532      37,532      300,698     300,698
-Blocked by an SRAM black box        23,495      18,129      94,872      73,183
-Blocked by an unscanned flop        0           0           1,420       1,214
-Untestable, tied logic              6,022       5,744       38,855      36,901
-Untestable, redundant               8,236       8,193       50,015      49,627
-Untestable, unused output           0           0           87          87
-Untestable, cause not resolved      0           0           4           2
-Aborted at the SAT bound            0           0           41          19
-Total                               121,892     104,379     836,358     734,611
+Detected by a capture pattern       46,607      34,781      352,247     273,729
+Detected by the chain test          37,532      37,532      304,434     304,434
+Blocked by an SRAM black box        23,495      18,129      94,917      73,199
+Blocked by an unscanned flop        0           0           133         119
+Untestable, tied logic              6,022       5,744       38,895      36,928
+Untestable, redundant               8,236       8,193       49,942      49,588
+Untestable, unused output           0           0           82          82
+Untestable, cause not resolved      0           0           0           0
+Aborted at the SAT bound            0           0           34          15
+Total                               121,892     104,379     840,684     738,094
 ==================================  ==========  ==========  ==========  ==========
 
-Of the chain test faults of the block, 80,302 are on the clock network and
-220,396 on the scan paths. Random patterns detected 271,708 collapsed
-faults of the block and the SAT patterns 1,172 more. In the slice the SAT
+Of the chain test faults of the block, 80,274 are on the clock network and
+224,160 on the scan paths. Random patterns detected 272,527 collapsed
+faults of the block and the SAT patterns 1,202 more. In the slice the SAT
 patterns added one fault, since every other fault that random patterns
 left is untestable or blocked.
 
@@ -118,12 +119,12 @@ blocked and aborted faults as not detected.
 ==============================  ==========  ==========
 Figure                          Slice       Block
 ==============================  ==========  ==========
-Fault coverage, all faults      69.03 %     77.85 %
-Test coverage, all faults       78.17 %     87.11 %
-Fault coverage, collapsed       69.28 %     78.08 %
-Test coverage, collapsed        79.96 %     88.52 %
-Test coverage, capture only     43.30 %     46.88 %
-Patterns after compaction       141         2,896
+Fault coverage, all faults      69.03 %     78.11 %
+Test coverage, all faults       78.17 %     87.35 %
+Fault coverage, collapsed       69.28 %     78.33 %
+Test coverage, collapsed        79.96 %     88.74 %
+Test coverage, capture only     43.30 %     46.86 %
+Patterns after compaction       141         2,823
 ==============================  ==========  ==========
 
 The capture-only line counts the chain test faults as not detected, on
@@ -139,7 +140,7 @@ The largest class is the logic around the SRAMs. In the slice, 23,495
 faults (19%) lie on the write data, address and enable paths into the
 eight ``fakeram_256x64`` macros, or on the read path that only SRAM data
 reaches. 15,134 of them are on ``OA332x1`` cells, the write data
-multiplexers of the four write ports. In the block the class holds 94,872
+multiplexers of the four write ports. In the block the class holds 94,917
 faults, 93,980 of them in the slices and the rest around the two
 ``fakeram7_128x64`` macros of the top. A capture cycle cannot observe an
 SRAM input or control its output, so only a memory test (BIST or an SRAM
@@ -148,10 +149,9 @@ bypass in test mode) can reach these faults.
 4.2 Unscanned flops
 -------------------
 
-The synchronizers ``u_apb.u_sync_enable`` and ``u_apb.u_sync_request``
-sample scanned ``pclk`` flops, so their value after a load is unknown. The
-1,420 faults of the block that only they reach, or whose data only they
-observe, are blocked. The two reset synchronizers of each clock settle to
+The synchronizer ``u_apb.u_sync_enable`` samples a scanned ``pclk`` flop,
+so its value after a load is unknown. The 133 faults of the block that
+only it reaches, or whose data only it observes, are blocked. The two reset synchronizers of each clock settle to
 their released state during shift and are modelled as constants.
 
 4.3 Tied logic
@@ -159,12 +159,14 @@ their released state during shift and are modelled as constants.
 
 ``scan_en`` is 0 in capture, so a stuck-at-0 on any ``SE`` pin of a flop or
 clock gate, or on the ``scan_en`` buffer tree, cannot be excited. These are
-34,381 faults in the block (5,465 in the slice). They are exercised by the
-chain test, since a flop whose ``SE`` is stuck at 0 loads its data input
-during shift, but they are not counted as detected. A further 4,474 faults
-of the block lie on logic that the ties hold constant, such as the reset
-terms of the flops that the settled reset synchronizers drive, and 557 in
-the slice on the reset terms that ``rst_n`` at 1 holds.
+5,465 faults in the slice. They are exercised by the chain test, since a
+flop whose ``SE`` is stuck at 0 loads its data input during shift, but
+they are not counted as detected. A further 557 faults of the slice lie
+on the reset terms that ``rst_n`` at 1 holds. In the block, the two kinds
+together, with the reset terms of the flops that the settled reset
+synchronizers drive, are 38,895 faults, 12,520 of them on ``SE`` pins.
+The block's split between the ``scan_en`` tree and the reset terms was
+not counted for run T21.
 
 4.4 Redundant faults
 --------------------
@@ -180,11 +182,9 @@ such as the ``CON`` pins of full adders whose carry is not used.
 4.5 Aborted faults
 ------------------
 
-In the block, 19 collapsed faults (41 in all) hit the bound of 10,000
-conflicts, such as ``_33503_/A sa0`` and the ``H`` pin of the tie cell
-``_49977_``, and two more were proved undetectable in capture while the
-call that would give their cause hit the bound. No fault was left untried
-by the phase's time bound.
+In the block, 15 collapsed faults (34 in all) hit the bound of 10,000
+conflicts, such as ``_33995_/A sa0`` and ``_34105_/A2 sa1``. No fault was
+left untried by the phase's time bound.
 
 5 Pattern Check
 ===============
@@ -203,10 +203,11 @@ Level       Patterns  Unload      Wrong  Unload X    Outputs    Wrong  Flush
 ==========  ========  ==========  =====  ==========  =========  =====  ==========
 Slice       141       655,674     0      21,666      21,573     0      96
 Slice       16        75,168      0      5,922       2,448      0      96
-Block       16        473,878     0      101,657     10,064     0      4,336
+Block       16        474,146     0      102,018     10,064     0      4,351
 ==========  ========  ==========  =====  ==========  =========  =====  ==========
 
-``make fault-patterns-check`` runs the two 16-pattern rows in 2 min 31 s.
+``make fault-patterns-check`` runs the two 16-pattern rows in about
+3 min; the rows above are from its run on the netlists of release 1.3.
 The 141-pattern row was a single run of the same script with ``--count
 141``. About 18% of the block's unload values are X, mostly flops loaded
 from SRAM read data, and are not compared.
@@ -263,8 +264,8 @@ Line                               Contents
 
 Values are 0, 1 or X. A chain shorter than the longest is loaded in the
 last cycles of the load and unloaded in the first cycles of the unload.
-The slice's file holds 141 patterns in 1.5 MB and the block's 2,896
-patterns in 180 MB.
+The slice's file holds 141 patterns in 1.5 MB and the block's 2,823
+patterns in 176 MB.
 
 8 Limits
 ========
@@ -281,10 +282,10 @@ The model and the check leave the following out:
   ``SE`` stuck-at-0 faults are not credited (section 4.3).
 * The pattern check simulates the first 16 patterns of each level in
   ``make fault-patterns-check`` (all 141 of the slice were simulated once).
-  The other 2,880 patterns of the block were not simulated.
+  The other 2,807 patterns of the block were not simulated.
 * The simulation has no delays, so it checks the logic of the patterns and
   not their timing.
 * Simulation and SAT are three-valued with the usual X pessimism, so a
   fault blocked by X in the model may still be detectable on silicon.
 * The cones of the top's own logic are large, and their CNF is built in
-  Python. They took most of the block's 15 minutes of SAT calls.
+  Python. They took most of the block's 12 minutes of SAT calls.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. hold_cells.rst : hold cells by endpoint group, runs R9 and T16 to T18
+.. hold_cells.rst : hold cells by endpoint group, runs R9, T16 to T18 and T21
 .. ----------------------------------------------------------------------------
 
-==============================================
-Runs R9 and T16 to T18: Hold Cells by Cause
-==============================================
+====================================================
+Runs R9, T16 to T18 and T21: Hold Cells by Cause
+====================================================
 
 1 Count
 =======
@@ -124,3 +124,28 @@ power figure of the slice moved by 0.1 uW, and that of the top rose by
 the top's wires by 0.5%. No power saving is claimed. Both levels' figures
 after the fix come from their whole sign-off runs on R9 and T18, which
 passed.
+
+4 Run T21
+=========
+
+``make hold-cells`` was run again on slice run R9 and top run T21, with
+the parasitics and effective SDC of their release sign-off runs in the
+clean checkout of release 1.3. The slice's groups are those of section 2.
+The top's are listed below.
+
+=========  ==========================  =====  =========  ===============
+Level      Group                       Cells  Endpoints  Median skew, ps
+=========  ==========================  =====  =========  ===============
+top T21    scan (SI pins)              2,419      2,110  58.4
+top T21    shader inputs                 677        425  236.6
+top T21    internal                      420        318  55.8
+top T21    outputs                         9          9  0.0
+top T21    no timed path                 116          -  -
+=========  ==========================  =====  =========  ===============
+
+The top of run T21 holds 3,641 hold cells, 741 more than run T18, and the
+whole block 9,085. Most of the rise is in the scan group (2,419 against
+1,773). The median skew of the input group is counted from the launch of
+an input port at the reference register's arrival, as in section 2, and
+is not comparable with the other groups. The cause of the rise in scan
+cells was not traced, and the chains were not reordered again for it.

@@ -133,6 +133,8 @@ SLVT share                 32%         4.60% of the whole block
 =============
 
 The release sign-off draws a fifth of the DRC windows at each level, as
-every whole run does. The figures that rest on the typical-only SRAM
+every whole run does. Five further draws of the top, made after the
+release in its clean checkout, are in Runs R9, T18 and T21: DRC Draws and
+Coverage, section 3. The figures that rest on the typical-only SRAM
 views are estimates. The dense supply grid of run T19 is of run T18 and
 was not repeated. The open items of the README hold for this release.

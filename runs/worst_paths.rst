@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. worst_paths.rst : worst setup and hold paths of runs R9 and T18
+.. worst_paths.rst : worst setup and hold paths of runs R9 and T21
 .. ----------------------------------------------------------------------------
 
 ==========================================
-Runs R9 and T18: Worst Paths
+Runs R9 and T21: Worst Paths
 ==========================================
 
 1 Run
@@ -12,12 +12,10 @@ Runs R9 and T18: Worst Paths
 ``make worst-paths`` times each level as its whole sign-off run did, from
 that run's parasitics and effective SDC, one mode and corner a session,
 and lists the five worst setup paths at SS and the five worst hold paths
-at SS and FF of each mode. The runs were the whole sign-off of slice run
-R9 and of top run T18 (``--record``), the top's with the slice views
-written from the slice's sign-off parasitics (commit b2958fe). Those
-views time the worst path's slice output 4.8 ps faster than the views
-from the flow's extraction did, and its slack rose from +68.2 ps. The lists are committed beside this
-record as ``worst_paths.txt``. Skew is the capture clock's arrival less the
+at SS and FF of each mode. The runs were the release sign-off of slice
+run R9 and of top run T21 in the clean checkout of release 1.3, the top's
+with the slice views written from the slice's sign-off parasitics. The
+lists are committed beside this record as ``worst_paths.txt``. Skew is the capture clock's arrival less the
 launch clock's, with an input port launched at the arrival of the
 reference register of the port budgets. The worst slack of each group is
 given below in ps.
@@ -30,11 +28,11 @@ Level          Mode   Check  Corner      Slack     Skew   Depth  Wire
 ``msb_slice``  func   hold   FF          +6.6      +14.5  3      5%
 ``msb_slice``  shift  setup  SS          +5,733.0  -45.3  8      0%
 ``msb_slice``  shift  hold   FF          +6.6      +14.5  3      5%
-top            func   setup  SS          +73.0     +56.5  7      8%
-top            func   hold   SS          +19.5     +56.3  3      14%
-top            func   hold   FF          +8.2      +30.2  3      7%
-top            shift  setup  SS          +1,685.6  0.0    9      0%
-top            shift  hold   FF          +8.2      +30.2  3      7%
+top            func   setup  SS          +38.0     -51.2  26     2%
+top            func   hold   SS          +14.6     +65.9  3      16%
+top            func   hold   FF          +7.4      +35.8  3      26%
+top            shift  setup  SS          +1,692.5  0.0    8      0%
+top            shift  hold   FF          +7.4      +35.8  3      26%
 =============  =====  =====  ==========  ========  =====  =====  ====
 
 2 What Limits Each Group
@@ -54,22 +52,25 @@ from the reference, and the capture flops clock 9 to 31 ps after it. The
 flow pads these paths to a 9 ps margin at FF, so the margin left at
 sign-off is that padding (Hold Cells by Cause, section 2).
 
-Top setup. The worst path leaves ``u_slice3`` at its credit output and
-reaches the enable of the crossbar's clock gate. The slice's view gives
-390 ps from its clock pin to the output, its own clock tree included. The
-credit then crosses from the east end of the slice row to the crossbar
-through three repair buffers (180 ps) and an OR tree of the slices'
-credits three cells deep (217 ps), and the gate's setup takes 48 ps. The
-gate clocks 57 ps after the slice's clock pin, which helps. The other four
-are the scoreboard's completion compare behind ``ack_count_valid``, 19 to
-23 cells deep, and the descriptor memory's address, where the macro's
-clock arrives 156 ps before that of the launching register and 15% of
-the delay is wire.
+Top setup. The five worst paths run from an ingress port's head select
+to its address generator's stage registers (slot start and index limit),
+21 to 26 cells deep. The worst, from ``u_ingress_port0.head_select[2]`` to
+``u_address_generator0.stage_start[4]``, spends 788 ps after the clock
+to output of its flop, through OR, OA and AND5 cells. Three repair
+buffers take 124 ps of it, and two hold buffers that the ECO put ahead of
+the endpoint take 53 ps.
+The launching flop sits behind the port's clock gate and clocks 51 ps
+after the capturing flop, which sits behind two gates. Wires are 2% of
+the delay. Run T18's worst path, a slice credit into the crossbar's
+clock gate at +73.0 ps, is not among the five of run T21.
 
-Top hold. The shader data and tag inputs reach the ingress port
-registers, which clock 30 ps (FF) to 56 ps (SS) after the reference.
-The ECO pads these paths to 12 ps at FF, the margin that run T17 showed
-the flow needs at these inputs.
+Top hold. The shader data and kind inputs reach the ingress port
+registers, which clock 33 to 42 ps (FF) and 55 to 66 ps (SS) after the
+reference. The ECO pads these paths to 12 ps at FF by its own timing,
+the margin that run T17 showed the flow needs at these inputs, and
+sign-off reads 7.4 ps on the worst of them. One internal path among the
+five at FF, from the slot allocator's commit header to the crossbar,
+reads +8.1 ps.
 
 Shift mode. The slice's shift figures are its functional paths, whose
 clock runs at 10 ns in shift. At the top the worst shift setup is the
