@@ -13,20 +13,24 @@ macros, 34 macros in all.
 
 ## Release
 
-Release 1.2 is commit 79ceb21, tagged `v1.2`. One call of
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit
-rebuilt both levels, ended the release sign-off of each in SIGNOFF PASS
-with nothing open and the locked limits checked (slice 30 checks, top 31),
-passed every own check and the pin checks, built the hand-off package
-and found its manifest equal to the committed one, 115 files, in
-1 h 48 min (`runs/release_1.2.rst`). The figures below are those of the
-release. Later commits add run records and documents only.
+Release 1.3 is commit 474d028, tagged `v1.3`. One call of
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit,
+on a machine with an empty build cache, rebuilt both levels, ended the
+release sign-off of each in SIGNOFF PASS with nothing open and the locked
+limits checked (slice 30 checks, top 31), passed every own check and the
+pin checks, built the hand-off package and found its manifest equal to
+the committed one, 117 files, in 1 h 34 min (`runs/release_1.3.rst`).
+The figures below are those of the release. Later commits add run
+records, documents and a build script's temporary file name only.
 
-Release 1.2 holds the top's RTL with the mends of its slot allocator and
-APB block (`runs/rtl_freeze.rst`, section 4) and the top laid out again as
-run T21 (`runs/top_relayout.rst`). The slice's RTL and layout are those of
-release 1.1. Releases 1.1 (commit 8aac099, tag `v1.1`) and 1.0 (commit
-cf14afc, tag `v1.0`) hold the RTL before the mend and the top of run T18.
+Release 1.3 has the RTL, layouts and package of release 1.2 (commit
+79ceb21, tag `v1.2`) and a testbench whose `test=reset_clk` demands what
+the Interface Specification, sections 5 and 6.1, guarantees for reads
+around `rst_n`. Release 1.2 holds the top's RTL with the mends of its slot
+allocator and APB block (`runs/rtl_freeze.rst`, section 4) and the top
+laid out again as run T21 (`runs/top_relayout.rst`). The slice's RTL and
+layout are those of release 1.1. Releases 1.1 (commit 8aac099, tag
+`v1.1`) and 1.0 (commit cf14afc, tag `v1.0`) hold the RTL before the mend and the top of run T18.
 The flow's ECO stage runs on every layout, and no ECO or metal-change
 script of run T18 is left over.
 
@@ -40,9 +44,9 @@ exactly. Sign-off figures come from `make signoff SIGNOFF_ARGS=--record`
 in the working tree on the tree of commit 0daf576, which ran the whole
 `signoff run` of each level (`runs/msb_slice_signoff.txt`,
 `runs/tungsten_msb_signoff.txt`, figures in `runs/signoff.csv`) and the
-own checks. The release run on commit 79ceb21 gave the same figures
-(`runs/release_1.2.rst`). Figures that rest on the typical-only SRAM
-views are estimates.
+own checks. The release runs on commits 79ceb21 and 474d028 gave the
+same figures (`runs/release_1.2.rst`, `runs/release_1.3.rst`). Figures
+that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,7 +69,7 @@ views are estimates.
 | Die area, slice | <= 15,948 um2 | 15,947.1 um2 | slice sign-off goal, R9 |
 | Scan chains | <= 1,000 flops | slice 6 x 795, top 11 x 916, 1 x 909 and 1 x 68 | `make scan-shift-slice`, `make scan-shift-top` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF | `make check-shape` |
-| Stuck-at test coverage, whole block | no target | 87.11% (46.88% without the chain test), not repeated on T21 | `make fault-grade-top` on R9 and T18 |
+| Stuck-at test coverage, whole block | no target | 87.35% (46.86% without the chain test) | `make fault-grade-top` on R9 and T21 |
 | Line and branch coverage | >= 90% | 100% and 100%, both levels | sign-off coverage check |
 | Mutants caught, draws 1 and 2 | 26 of 30, 14 of 20 control | top 26 and 29 of 30, 20 and 19 of 20; slice 30 of 30, 17 of 20 | Test Plan, section 9 |
 | Cells, slice, buffers and ties aside (planned 44,000) | 1.5 x planned | 10,860 | slice sign-off, size check |
@@ -86,6 +90,23 @@ and compares the package with its committed manifest.
 
 Closed, with the record of each:
 
+- The reset reads of `test=reset_clk` (Test Plan, sections 4 and 5.2):
+  a read whose access phase begins with `rst_n` low or meets its fall
+  within two `clk` periods must end in `pslverr` (20 reads), a value
+  returned after a pulse must come from before it, or from after it when
+  the pulse ended before the access phase (18 reads, from ten new
+  offsets before the setup phase), and reads with `rst_n` low are
+  repeated with `clk` stopped. The read in flight no longer demands
+  `pslverr` where the specification leaves either outcome. Three new
+  bad-input cases pass the earlier bench and fail this one. The mutant
+  figures are unchanged, and top mutant 16 of draw 1, which only the
+  over-strict read caught, is caught by the reads with `clk` stopped.
+- Release 1.3: `make signoff SIGNOFF_ARGS=--release` in one call from a
+  clean checkout of commit 474d028, both release sign-offs PASS (slice 30,
+  top 31 checks, figures equal to release 1.2), the new bench passed on
+  the RTL and on both netlists of each level, every own check and pin
+  check passed, manifest equal, 117 files, in 1 h 34 min
+  (`runs/release_1.3.rst`).
 - Four faults of the top's RTL, mended with a test each that failed
   before and passes after (`runs/rtl_freeze.rst`, section 4): a
   descriptor with a count above its field maximum is oversized
@@ -130,12 +151,14 @@ Closed, with the record of each:
   internal bench, an RTL assertion, the four-state run, or a proof (Test
   Plan, sections 5.2, 5.3 and 9). The mutant bars pass on both draws at
   both levels.
-- Worst paths of each level and mode (`runs/worst_paths.rst`,
-  `runs/worst_paths.txt`, of run T18) and unique run names in
-  `runs/runs.csv`.
-- Hold cells by endpoint group and cause (`runs/hold_cells.rst`, of run
-  T18): scan chains ordered by clock net after the tree cut the top's hold
-  cells from 3,916 to 2,900 and each slice's from 1,983 to 1,361.
+- Worst paths of each level and mode on runs R9 and T21
+  (`runs/worst_paths.rst`, `runs/worst_paths.txt`) and unique run names
+  in `runs/runs.csv`. The top's worst setup path runs from an ingress
+  port's head select to its address generator, 26 cells deep.
+- Hold cells by endpoint group and cause (`runs/hold_cells.rst`): scan
+  chains ordered by clock net after the tree cut the top's hold cells from
+  3,916 to 2,900 (run T18) and each slice's from 1,983 to 1,361. Run T21
+  holds 3,641 at the top, most of the rise in the scan group.
 - Flat timing against the top's sign-off (`runs/flat_hold.rst`): flat
   timing counts the port budgets from the sign-off's reference registers
   and reads the sign-off parasitics of both levels. On R9 and T21 it gives
@@ -147,8 +170,8 @@ Closed, with the record of each:
   the flow (`make top-grid-study`). Its layout, run T19, passed the whole
   sign-off with bumps at 60 um (drop 1.76% VDD, 1.51% VSS, setup
   +76.2 ps, hold +10.1 ps, `runs/tungsten_msb_grid_dense_signoff.txt`).
-- DRC draws and their union coverage on runs R9 and T18, with no marker in
-  any draw (`runs/drc_coverage.rst`).
+- DRC draws and their union coverage on runs R9, T18 and T21, with no
+  marker in any draw (`runs/drc_coverage.rst`).
 - Depth against rate (`runs/depth_rate.rst`). The reference model now
   counts the pop of the same cycle in the bank queue room, as the RTL
   does (Models document, rule R4), with the same rate at depths 2 to 6.
@@ -156,9 +179,8 @@ Closed, with the record of each:
   (`runs/handoff_manifest.txt`), pin-order scripts with pin tables and their
   check, and the Hand-off Notes.
 - Stuck-at fault grading and scan patterns of the routed netlists of runs
-  R9 and T18: 77.85% fault coverage and 87.11% test coverage of the block
-  with 2,896
-  patterns, and every simulated pattern unloaded as expected
+  R9 and T21: 78.11% fault coverage and 87.35% test coverage of the block
+  with 2,823 patterns, and every simulated pattern unloaded as expected
   (`runs/fault_coverage.rst`, Hand-off Notes, section 4.3).
 - Timing views of the top in the package, written from the parasitics of
   the top's sign-off. The package step times them against the routed top,
@@ -191,17 +213,15 @@ Open:
 - The top needs supply bumps at 40 um or finer. The dense grid of run T19
   carries 60 um and is signed off, but it is a study on the layout of run
   T18, before the mend.
-- The sign-off deck samples windows. The top of run T21 was checked in
-  the sign-off draw alone, 287 of its 1,431 windows, with no marker. The
-  26 draws of run T18 (1,259 windows) and the 21 draws of the slice (116
-  of 171 windows, still its layout) are in `runs/drc_coverage.rst`. A top
-  draw takes about an hour.
-- The worst-path, hold-cell and stuck-at records are of run T18 and were
-  not repeated on run T21. On run T18 stuck-at patterns covered 87.11% of
-  the block's testable faults, 46.88% without the faults credited to the
-  chain test. The logic around the
-  SRAMs (94,872 of 836,358 faults) needs a memory test, which the block
-  does not have. There are no transition patterns, and only the first 16
+- The sign-off deck samples windows. Six draws of the top of run T21
+  checked 707 of its 1,431 windows, with no marker. The 26 draws of run
+  T18 (1,259 windows) and the 21 draws of the slice (116 of 171 windows,
+  still its layout) are in `runs/drc_coverage.rst`. A top draw takes
+  about 36 minutes at 4 jobs.
+- Stuck-at patterns cover 87.35% of the block's testable faults on run
+  T21, 46.86% without the faults credited to the chain test. The logic
+  around the SRAMs (94,917 of 840,684 faults) needs a memory test, which
+  the block does not have. There are no transition patterns, and only the first 16
   patterns of each level were simulated through the chains
   (`runs/fault_coverage.rst`).
 
