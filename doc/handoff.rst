@@ -377,9 +377,10 @@ signed-off layouts.
 
 Each reset is asserted asynchronously with its pin and released on its
 own clock through a two-flop synchronizer. The logic takes the
-synchronized reset at clock edges, so each clock must run while its reset
-pin is low. The two resets may be asserted independently. The sequence of
-each domain is given below.
+synchronized reset at clock edges, so ``pclk`` must run while ``presetn``
+is low. ``clk`` may be stopped while ``rst_n`` is low, and its domain
+leaves reset only at ``clk`` edges. The two resets may be asserted
+independently. The sequence of each domain is given below.
 
 ==================  =====================================  ===================================
 Item                ``rst_n`` (``clk``)                    ``presetn`` (``pclk``)
