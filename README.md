@@ -101,6 +101,10 @@ Closed, with the record of each:
   bad-input cases pass the earlier bench and fail this one. The mutant
   figures are unchanged, and top mutant 16 of draw 1, which only the
   over-strict read caught, is caught by the reads with `clk` stopped.
+- The Hand-off Notes, section 5.1, allow `clk` to be stopped while
+  `rst_n` is low, as the Interface Specification, section 6.1, describes
+  (`pclk` must still run while `presetn` is low); the clk-stopped step of
+  `test=reset_clk` exercises it.
 - Release 1.3: `make signoff SIGNOFF_ARGS=--release` in one call from a
   clean checkout of commit 474d028, both release sign-offs PASS (slice 30,
   top 31 checks, figures equal to release 1.2), the new bench passed on
